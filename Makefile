@@ -19,9 +19,6 @@ export SYNTH_PERIOD_PS
 # sign-off runs one session a mode and corner, six for the early check
 SIGNOFF_JOBS ?= $(FLOW_THREADS)
 
-# the specification's 53% unless given on the command line for a trial outline
-export FP_UTILIZATION ?=
-
 PLATFORM   := $(FLOW_HOME)/platforms/asap7
 KIT_INPUTS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(PLATFORM)/openRoad/make_tracks.tcl \
               $(PLATFORM)/setRC.tcl $(PLATFORM)/KLayout/asap7.lyt \
@@ -48,7 +45,7 @@ define run_stage
 endef
 
 
-.PHONY: all flow tech synth floorplan pdn place scan cts grt route final gds place-check floorplan-check \
+.PHONY: all flow tech synth floorplan pdn place scan cts grt route eco final gds place-check floorplan-check \
         ir ir-ends reports image image-route floorplan-check-bad place-check-bad signoff-early signoff \
         ci ci-flow clean-flow FORCE
 
@@ -66,8 +63,7 @@ $(STAMPS)/synth.sum: $(STAMPS)/tech.sum FORCE
 	@$(STAMP) $@ $< -design $(DESIGN_JSON) flow/synth.tcl -value $(SYNTH_PERIOD_PS)
 
 $(STAMPS)/floorplan.sum: $(OUT_DIR)/1_synth.v FORCE
-	@$(STAMP) $@ $< $(OUT_DIR)/reports/synth_stat.txt flow/floorplan.tcl $(FLOW_TCL) $(SDC) \
-	    -value "$(FP_UTILIZATION)"
+	@$(STAMP) $@ $< $(OUT_DIR)/reports/synth_stat.txt flow/floorplan.tcl $(FLOW_TCL) $(SDC)
 
 $(STAMPS)/pdn.sum: $(OUT_DIR)/2_floorplan.odb FORCE
 	@$(STAMP) $@ $< flow/pdn.tcl $(FLOW_TCL) $(SDC)
@@ -87,7 +83,10 @@ $(STAMPS)/grt.sum: $(OUT_DIR)/6_cts.odb FORCE
 $(STAMPS)/route.sum: $(OUT_DIR)/7_1_grt.odb FORCE
 	@$(STAMP) $@ $< flow/route.tcl $(FLOW_TCL)
 
-$(STAMPS)/final.sum: $(OUT_DIR)/7_route.odb FORCE
+$(STAMPS)/eco.sum: $(OUT_DIR)/7_route.odb FORCE
+	@$(STAMP) $@ $< flow/eco.tcl $(FLOW_TCL) $(SDC)
+
+$(STAMPS)/final.sum: $(OUT_DIR)/7_2_eco.odb FORCE
 	@$(STAMP) $@ $< flow/final.tcl $(FLOW_TCL) $(SDC)
 
 $(STAMPS)/gds.sum: $(OUT_DIR)/8_final.odb FORCE
@@ -133,6 +132,11 @@ $(OUT_DIR)/7_1_grt.odb: $(STAMPS)/grt.sum
 route: $(OUT_DIR)/7_route.odb
 $(OUT_DIR)/7_route.odb: $(STAMPS)/route.sum
 	$(call run_stage,route,$(OPENROAD) flow/route.tcl)
+
+# setup, hold, slew and input buffers on extracted parasitics
+eco: $(OUT_DIR)/7_2_eco.odb
+$(OUT_DIR)/7_2_eco.odb: $(STAMPS)/eco.sum
+	$(call run_stage,eco,$(OPENROAD) flow/eco.tcl)
 
 # the DEF and netlist are written with the database
 final: $(OUT_DIR)/8_final.odb
@@ -209,7 +213,7 @@ ci-flow: flow scan
 	$(MAKE) -j 5 FLOW_THREADS=2 SIGNOFF_JOBS=6 $(CHECKS)
 
 ci:
-	signoff run signoff/lpm.toml -j $(FLOW_THREADS) --only lock,design,bench,mutants --out build/signoff/ci
+	signoff run signoff/lpm.toml -j $(FLOW_THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 	$(MAKE) ci-flow
 
 clean-flow:
@@ -234,3 +238,81 @@ scan-shift: $(OUT_DIR)/5_scan.odb
 
 scan-shift-bad: $(OUT_DIR)/5_scan.odb
 	tclsh scripts/scan_shift/scan_shift.tcl -bad
+
+# ------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------
+
+.PHONY: views views-bad
+
+VIEWS_DIR   := build/views
+VIEW_STAMPS := $(VIEWS_DIR)/stamps
+VIEW_FILES  := $(VIEWS_DIR)/lpm.lef $(VIEWS_DIR)/lpm_SS.lib $(VIEWS_DIR)/lpm_TT.lib $(VIEWS_DIR)/lpm_FF.lib
+
+# one thread a session, so that make -j 2 views runs two at once
+define run_view
+	@mkdir -p $(VIEWS_DIR)/logs
+	@echo "[views] $(1)"
+	@start=$$(date +%s); \
+	if ! env VIEWS_DIR=$(VIEWS_DIR) FLOW_THREADS=1 $(2) $(OPENROAD) flow/views.tcl \
+	        > $(VIEWS_DIR)/logs/$(1).log 2>&1; then \
+	    grep -v 'STA-1212\|STA-1111\|STA-1140' $(VIEWS_DIR)/logs/$(1).log | tail -25; \
+	    echo "[views] $(1) failed, log in $(VIEWS_DIR)/logs/$(1).log"; exit 1; \
+	fi; \
+	echo "[views] $(1) done in $$(( $$(date +%s) - start )) s"
+endef
+
+# The stamps hash the routed block's files without naming them as targets,
+# so that asking for a view never starts the flow.
+$(VIEW_STAMPS)/lef.sum: FORCE
+	@$(STAMP) $@ $(OUT_DIR)/8_final.odb flow/views.tcl flow/common.tcl
+
+$(VIEW_STAMPS)/lib.sum: FORCE
+	@$(STAMP) $@ $(OUT_DIR)/8_final.odb $(OUT_DIR)/8_final.spef flow/views.tcl flow/common.tcl $(SDC) \
+	    $(wildcard $(TECH_DIR)/lib/*.lib)
+
+$(VIEWS_DIR)/lpm.lef: $(VIEW_STAMPS)/lef.sum
+	$(call run_view,lef,VIEWS_STEP=lef)
+
+# the driver slews at the inputs first, then the model without the drivers
+$(VIEWS_DIR)/slews_%.tcl: $(VIEW_STAMPS)/lib.sum
+	$(call run_view,slews_$*,VIEWS_STEP=slews VIEWS_CORNER=$*)
+
+$(VIEWS_DIR)/lpm_%.lib: $(VIEWS_DIR)/slews_%.tcl
+	$(call run_view,lib_$*,VIEWS_STEP=lib VIEWS_CORNER=$*)
+
+.SECONDARY: $(VIEWS_DIR)/slews_SS.tcl $(VIEWS_DIR)/slews_TT.tcl $(VIEWS_DIR)/slews_FF.tcl
+
+views: $(VIEW_FILES)
+	$(call run_view,check,VIEWS_STEP=check VIEWS_CHECK=$(VIEWS_DIR))
+	@sed -n '/^netlist:/,$$p' $(VIEWS_DIR)/logs/check.log
+
+# the check must refuse every faulty copy and name the fault
+views-bad: $(VIEW_FILES)
+	$(call run_view,damage,VIEWS_STEP=damage)
+	@for case in port:rsp_hit supply:VSS empty:lpm_FF.lib; do \
+	    fault=$${case%%:*}; name=$${case#*:}; log=$(VIEWS_DIR)/logs/check_bad_$$fault.log; \
+	    if env VIEWS_DIR=$(VIEWS_DIR) FLOW_THREADS=1 VIEWS_STEP=check VIEWS_CHECK=$(VIEWS_DIR)/bad_$$fault \
+	            $(OPENROAD) flow/views.tcl > $$log 2>&1; then \
+	        echo "[views] the check passed bad_$$fault, log in $$log"; exit 1; \
+	    fi; \
+	    if ! grep -q "^FAIL: .*$$name" $$log; then \
+	        echo "[views] the check failed on bad_$$fault without naming $$name, log in $$log"; exit 1; \
+	    fi; \
+	    grep "^FAIL: .*$$name" $$log | head -1; \
+	done
+	@echo "[views] the check refused every faulty copy"
+
+# ------------------------------------------------------------------
+# Idle power
+# ------------------------------------------------------------------
+
+.PHONY: idle-power idle-power-bad
+
+# The routed netlist and parasitics are read as they stand, so that the
+# check never starts the flow. A missing or stale file fails it.
+idle-power:
+	tclsh scripts/idle_power/idle_power.tcl
+
+idle-power-bad:
+	tclsh scripts/idle_power/idle_power.tcl -bad

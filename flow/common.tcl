@@ -277,3 +277,121 @@ proc report_stage_cells {file} {
     puts $channel [format "fill             %8d" [dict get $counts fill]]
     close $channel
 }
+
+# ------------------------------------------------------------------
+# Ports
+# ------------------------------------------------------------------
+
+# Each data input must reach logic through a buffer of its own, so an
+# input that still meets a gate or a flop directly gets one beside its pin.
+# Timing repair can remove such a buffer again, so this runs after it.
+proc buffer_direct_inputs {master} {
+    set added 0
+    set micron [[block] getDbUnitsPerMicron]
+    foreach bterm [[block] getBTerms] {
+        set name [$bterm getName]
+        if {[$bterm getIoType] ne "INPUT" || $name in {core_clk cfg_clk}} continue
+        set net [$bterm getNet]
+        if {$net eq "NULL"} continue
+        set loads {}
+        set direct 0
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![string match BUF* [[$inst getMaster] getName]]} { set direct 1 }
+            lappend loads [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+        }
+        if {!$direct} continue
+        set box [[lindex [$bterm getBPins] 0] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]
+        insert_buffer -buffer_cell $master -net [get_nets [$net getName]] -load_pins $loads \
+            -location [list $x $y] -buffer_name port_[regsub -all {[^A-Za-z0-9]} $name _]
+        incr added
+    }
+    puts "ports: $added inputs buffered"
+    return $added
+}
+
+proc clock_gate {inst} {
+    return [expr {[$inst findITerm GCLK] ne "NULL"}]
+}
+
+# registers that a port reaches through logic alone, clock gates aside
+proc port_registers {} {
+    set found [dict create]
+    foreach bterm [[block] getBTerms] {
+        if {[$bterm getName] in {core_clk cfg_clk scan_en}} continue
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        set inward [expr {[$bterm getIoType] eq "INPUT"}]
+        set queue [list $net]
+        set seen [dict create]
+        while {[llength $queue]} {
+            set queue [lassign $queue net]
+            if {[dict exists $seen [$net getName]]} continue
+            dict set seen [$net getName] 1
+            foreach iterm [$net getITerms] {
+                if {$inward ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
+                set inst [$iterm getInst]
+                set master [$inst getMaster]
+                if {[$master isBlock] || [clock_gate $inst]} continue
+                if {[$master isSequential]} { dict set found [$inst getName] $inst; continue }
+                foreach other [$inst getITerms] {
+                    if {$inward ? ![$other isOutputSignal] : ![$other isInputSignal]} continue
+                    if {[$other getNet] ne "NULL"} { lappend queue [$other getNet] }
+                }
+            }
+        }
+    }
+    return [dict values $found]
+}
+
+proc clock_arrival {inst} {
+    return [get_property [get_pins "[$inst getName]/CLK"] arrival_min_rise]
+}
+
+proc mean_arrivals {} {
+    set arrivals [dict create]
+    foreach inst [[block] getInsts] {
+        if {![[$inst getMaster] isSequential] || [clock_gate $inst]} continue
+        if {[$inst findITerm CLK] eq "NULL"} continue
+        set clocks [get_property [get_pins "[$inst getName]/CLK"] clocks]
+        if {[llength $clocks] != 1} continue
+        dict lappend arrivals [get_full_name $clocks] [clock_arrival $inst]
+    }
+    return [dict map {clock values} $arrivals { expr {[tcl::mathop::+ {*}$values] / [llength $values]} }]
+}
+
+# Registers on port paths must be clocked within the specification's 5% of
+# the period of their clock's mean arrival, since the port budgets count
+# from that mean. One clocked earlier than the limit given gets buffers
+# ahead of its clock pin, at most three.
+proc delay_early_port_registers {limit master file} {
+    set added_all 0
+    set micron [[block] getDbUnitsPerMicron]
+    set means [mean_arrivals]
+    set channel [open $file w]
+    foreach inst [port_registers] {
+        set clocks [get_property [get_pins "[$inst getName]/CLK"] clocks]
+        if {[llength $clocks] != 1} continue
+        set clock [get_full_name $clocks]
+        set before [expr {[clock_arrival $inst] - [dict get $means $clock]}]
+        set offset $before
+        for {set added 0} {$offset < -$limit && $added < 3} {incr added} {
+            set clock_pin [get_pins "[$inst getName]/CLK"]
+            lassign [$inst getLocation] x y
+            insert_buffer -buffer_cell $master -net [get_nets -of_objects $clock_pin] \
+                -load_pins $clock_pin -buffer_name port_skew_$added_all \
+                -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]]
+            incr added_all
+            set offset [expr {[clock_arrival $inst] - [dict get $means $clock]}]
+        }
+        if {abs($before) > $limit || $added} {
+            puts $channel [format "%-50s %-8s %7.1f ps -> %7.1f ps  %d buffers" [$inst getName] $clock \
+                $before $offset $added]
+        }
+    }
+    close $channel
+    puts "ports: $added_all clock buffers ahead of port registers"
+    return $added_all
+}

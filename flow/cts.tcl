@@ -108,6 +108,7 @@ read_constraints
 estimate_parasitics -placement
 report_clock_summary $report_dir/6_cts_clocks_before_repair.txt
 report_timing_summary $report_dir/6_cts_timing_before_repair.txt
+delay_early_port_registers $cts(port_skew_limit) $cts(skew_buffer) $report_dir/6_cts_port_skew.txt
 
 # ------------------------------------------------------------------
 # Timing repair

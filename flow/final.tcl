@@ -7,9 +7,7 @@ source $flow_dir/settings.tcl
 source $flow_dir/checks.tcl
 
 read_libraries {SS TT FF}
-load_stage 7_route
-set ::clock_tree_built 1
-read_constraints constraints/lpm_func.sdc 0
+load_stage 7_2_eco
 
 # ------------------------------------------------------------------
 # Fill
@@ -44,6 +42,11 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out_dir/8_final.spef
 read_spef $out_dir/8_final.spef
+
+# read once the parasitics are in, so the port budgets count from the same
+# register as at sign-off
+set ::clock_tree_built 1
+read_constraints constraints/lpm_func.sdc 0
 
 report_timing_summary $report_dir/8_final_timing.txt
 report_clock_summary $report_dir/8_final_clocks.txt

@@ -33,26 +33,11 @@ set macro_width  [ord::dbu_to_microns [$master getWidth]]
 set macro_height [ord::dbu_to_microns [$master getHeight]]
 set macro_area   [expr {[llength $macro_insts] * $macro_width * $macro_height}]
 
-set core_area   [expr {$chip_area / $fp(utilization)}]
-set core_height [expr {sqrt($core_area / $fp(aspect))}]
-set core_height [expr {round($core_height / $fp(height_grid)) * $fp(height_grid)}]
-set core_width  [expr {$core_area / $core_height}]
-set core_width  [expr {round($core_width / $fp(width_grid)) * $fp(width_grid)}]
-
-# The four channels set the narrowest core. When the cells are too few to
-# reach it at the planned utilization, the core takes that width and keeps
-# the planned area while the aspect stays within its tolerance. Below that
-# the aspect holds and the utilization falls short of the plan.
+set core_width  $fp(core_width)
+set core_height $fp(core_height)
 set minimum_width [expr {4 * (2 * $macro_width + $fp(channel_min))}]
-set minimum_width [expr {ceil($minimum_width / $fp(width_grid) - 1e-6) * $fp(width_grid)}]
-if {$core_width < $minimum_width} {
-    puts [format "floorplan: %.3f um at %.0f%% is below the %.3f um that the channels need" \
-        $core_width [expr {100 * $fp(utilization)}] $minimum_width]
-    set core_width  $minimum_width
-    set core_height [expr {round($core_area / $core_width / $fp(height_grid)) * $fp(height_grid)}]
-    if {abs($core_width / $core_height - $fp(aspect)) > $fp(aspect_tolerance)} {
-        set core_height [expr {round($core_width / $fp(aspect) / $fp(height_grid)) * $fp(height_grid)}]
-    }
+if {$core_width < $minimum_width - 1e-6} {
+    fail [format "core width %.3f um is below the %.3f um that the channels need" $core_width $minimum_width]
 }
 set core_width  [format %.3f $core_width]
 set core_height [format %.3f $core_height]

@@ -8,8 +8,6 @@ source $flow_dir/checks.tcl
 
 read_libraries
 load_stage 6_cts
-set ::clock_tree_built 1
-read_constraints
 set_cell_choices
 
 # ------------------------------------------------------------------
@@ -22,6 +20,16 @@ set_global_routing_layer_adjustment M2-M7 $route(layer_adjustment)
 pin_access
 # global_route stops with an error on any overflow left after its iterations
 global_route -congestion_iterations 30 -congestion_report_file $report_dir/7_congestion.rpt -verbose
+
+# The port budgets count from the register nearest the mean clock arrival,
+# which is found as sign-off finds it only with parasitics in place. An
+# input delay with a reference pin can't be set twice, so the SDC is read
+# once, after a first estimate.
+source $tech_dir/set_rc.tcl
+set_wire_rc -clock -layer M5
+estimate_parasitics -global_routing
+set ::clock_tree_built 1
+read_constraints
 estimate_parasitics -global_routing
 report_timing_summary $report_dir/7_1_grt_timing_before_repair.txt
 
@@ -38,6 +46,7 @@ estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $route(setup_margin) -skip_pin_swap
 repair_timing -hold -hold_margin $route(hold_margin) -max_buffer_percent $cts(hold_buffer_pct)
 global_route -start_incremental
+buffer_direct_inputs $route(port_buffer)
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/7_congestion_timing.rpt
 check_placement -verbose

@@ -6,11 +6,11 @@
 # Floorplan
 # ------------------------------------------------------------------
 
-# utilization counts synthesized cells and macros over the core
+# The outline was fixed at RTL freeze: 53.0% of the frozen RTL's 17,143.9 um2
+# of synthesized cells and macros, widened to the channel minimum at 1.415
+set fp(core_width)    213.948
+set fp(core_height)   151.2
 set fp(utilization)   0.53
-if {[info exists ::env(FP_UTILIZATION)] && $::env(FP_UTILIZATION) ne ""} {
-    set fp(utilization) $::env(FP_UTILIZATION)
-}
 set fp(utilization_tolerance) 0.005
 set fp(utilization_max)  0.75
 set fp(aspect)        1.4
@@ -91,15 +91,19 @@ set cts(hold_buffer_pct)  25
 set cts(balance_buffer)    BUFx2_ASAP7_75t_L
 set cts(balance_tolerance) 15
 set cts(balance_limit)     40
+# registers on port paths within 40 ps of the mean, against the 50 ps limit
+set cts(port_skew_limit)   40.0
+set cts(skew_buffer)       BUFx2_ASAP7_75t_L
 
 # ------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------
 
 set route(layer_adjustment) 0.25
-set route(setup_margin)     10
-set route(hold_margin)      5
+set route(setup_margin)     20
+set route(hold_margin)      10
 set route(end_iteration)    64
+set route(port_buffer)      BUFx4_ASAP7_75t_L
 
 # ------------------------------------------------------------------
 # Finishing

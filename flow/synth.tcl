@@ -65,7 +65,10 @@ hierarchy -check -top $top
 # Generic synthesis
 # ------------------------------------------------------------------
 
-synth -top $top -flatten -run :fine
+# State machines keep their RTL encoding. Recoded, the insert engine's four
+# state registers had no partner in the RTL, and the final netlist could
+# not be proved against it register by register.
+synth -top $top -flatten -nofsm -run :fine
 synth -top $top -noabc -run fine: -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 
 chformal -remove

@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# scan_shift.tcl   Shift through every chain of the stitched netlist
+# scan_shift.tcl   Shift through every chain of the netlist
 # ------------------------------------------------------------------
 #
 # tclsh scripts/scan_shift/scan_shift.tcl          the check
@@ -47,28 +47,55 @@ if {![regexp {version (\d+)\.} $version -> major] || $major < 13} {
 }
 
 # ------------------------------------------------------------------
-# Stitched netlist and chain report
+# Netlist and chain report
 # ------------------------------------------------------------------
 
-set database $out_dir/5_scan.odb
+# The routed netlist is simulated when it is there, since it carries the
+# clock trees and hold buffers on the chains. SCAN_SHIFT_STAGE=scan picks
+# the stitched netlist of the scan stage, which is all that CI builds.
+# The chains are not stitched again after the scan stage, so its chain
+# report serves both.
 set chain_report $out_dir/reports/5_scan_chains.txt
-if {[file exists $out_dir/5_scan.v] &&
-    (![file exists $database] || [file mtime $out_dir/5_scan.v] >= [file mtime $database])} {
-    set netlist $out_dir/5_scan.v
-} elseif {[file exists $database]} {
-    # the scan stage saves a database only, so the netlist is written here
-    set netlist $work/5_scan.v
-    write_text $work/export.tcl "read_db $database\nwrite_verilog $netlist.tmp\n"
-    file delete $netlist.tmp
-    if {[catch {exec openroad -no_init -exit -threads 1 $work/export.tcl >& $work/export.log}] ||
-        ![file exists $netlist.tmp]} {
-        stop "the netlist could not be written from $database, log in $work/export.log"
-    }
-    file rename -force $netlist.tmp $netlist
-} else {
-    stop "no stitched netlist ($out_dir/5_scan.v or $database)"
-}
 if {![file exists $chain_report]} { stop "no chain report ($chain_report)" }
+set stage [expr {[info exists env(SCAN_SHIFT_STAGE)] ? $env(SCAN_SHIFT_STAGE) : ""}]
+if {$stage eq ""} { set stage [expr {[file exists $out_dir/8_final.v] ? "final" : "scan"}] }
+
+if {$stage eq "final"} {
+    set source $out_dir/8_final.v
+    if {![file exists $source]} { stop "no routed netlist ($source)" }
+    if {[file mtime $source] < [file mtime $chain_report]} {
+        stop "$source is older than $chain_report; rerun the flow or set SCAN_SHIFT_STAGE=scan"
+    }
+} elseif {$stage eq "scan"} {
+    set database $out_dir/5_scan.odb
+    if {[file exists $out_dir/5_scan.v] &&
+        (![file exists $database] || [file mtime $out_dir/5_scan.v] >= [file mtime $database])} {
+        set source $out_dir/5_scan.v
+    } elseif {[file exists $database]} {
+        # the scan stage saves a database only, so the netlist is written here
+        set source $work/5_scan.v
+        write_text $work/export.tcl "read_db $database\nwrite_verilog $source.tmp\n"
+        file delete $source.tmp
+        if {[catch {exec openroad -no_init -exit -threads 1 $work/export.tcl >& $work/export.log}] ||
+            ![file exists $source.tmp]} {
+            stop "the netlist could not be written from $database, log in $work/export.log"
+        }
+        file rename -force $source.tmp $source
+    } else {
+        stop "no stitched netlist ($out_dir/5_scan.v or $database)"
+    }
+} else {
+    stop "SCAN_SHIFT_STAGE is '$stage', not scan or final"
+}
+
+# Fill and tap cells have no pins and only slow the compile down
+set netlist $work/${stage}_netlist.v
+set kept {}
+foreach line [split [read_text $source] \n] {
+    if {![regexp {^\s*(FILLER|TAPCELL|DECAP)\w*_ASAP7_75t_(L|R|SL)\s+\S+\s*\(\);\s*$} $line]} { lappend kept $line }
+}
+write_text $netlist [join $kept \n]
+unset kept
 
 set chains {}
 foreach line [split [read_text $chain_report] \n] {
@@ -349,7 +376,7 @@ if {$argv eq ""} {
     lassign [simulate shift $netlist] shift_passed shift_lines seconds
     puts [join [concat $lines $shift_lines] \n]
     set verdict [expr {$passed && $shift_passed ? "PASS" : "FAIL"}]
-    puts "$verdict scan_shift: netlist $netlist, [dict get $phase_cycles both] cycles at 10 ns,\
+    puts "$verdict scan_shift: netlist $source, [dict get $phase_cycles both] cycles at 10 ns,\
           simulation $seconds s"
     exit [expr {$verdict ne "PASS"}]
 }
