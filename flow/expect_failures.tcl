@@ -29,6 +29,8 @@ set cases {
     floorplan floorplan_slvt_heavy.tcl     scripts/check_floorplan.tcl database {FAIL vt_mix}
     floorplan floorplan_chain_mixed.tcl    scripts/check_floorplan.tcl database {mixes clocks}
     floorplan floorplan_chain_unbalanced.tcl scripts/check_floorplan.tcl database {chain lengths range}
+    floorplan floorplan_stash_astray.tcl   scripts/check_floorplan.tcl database {u_stash_l1 registers centred}
+    floorplan floorplan_open_stale.txt     scripts/check_floorplan.tcl open     {FAIL pins: passes, but is listed}
 }
 
 set passed 0
@@ -36,8 +38,11 @@ set failed 0
 foreach {case_group case check replaces expected} $cases {
     if {$case_group ne $group} continue
     set log $work/[file rootname $case].log
-    set env_args {}
-    if {$replaces eq "sdc"} {
+    # no rule is open for a bad input, unless the case is an open list
+    set env_args [list CHECK_OPEN=tests/cases/floorplan_open_none.txt]
+    if {$replaces eq "open"} {
+        set env_args [list CHECK_OPEN=tests/cases/$case]
+    } elseif {$replaces eq "sdc"} {
         lappend env_args CHECK_SDC=tests/cases/$case
     } elseif {$replaces eq "synth_stat"} {
         lappend env_args CHECK_SYNTH_STAT=tests/cases/$case

@@ -12,14 +12,45 @@ set database $out_dir/5_scan.odb
 if {[info exists ::env(CHECK_DB)]} { set database $::env(CHECK_DB) }
 source flow/settings.tcl
 
+# Rules that are known to fail are listed with their reason in the open
+# list. They are reported as OPEN, and a listed rule that passes fails, so
+# that the list stays true.
+set open_file scripts/floorplan_open.txt
+if {[info exists ::env(CHECK_OPEN)]} { set open_file $::env(CHECK_OPEN) }
+set open_rules [dict create]
+if {[catch {open $open_file r} channel]} {
+    puts "FAIL open_list: $channel"
+    puts "check_floorplan: 0 passed, 1 failed"
+    exit 1
+}
+while {[gets $channel line] >= 0} {
+    if {[regexp {^\s*(#|$)} $line]} continue
+    if {![regexp {^(\w+)\s+(\S.*)$} $line -> rule reason]} {
+        puts "FAIL open_list: unparsed line in $open_file: $line"
+        puts "check_floorplan: 0 passed, 1 failed"
+        exit 1
+    }
+    dict set open_rules $rule $reason
+}
+close $channel
+
 set passed 0
 set failed 0
+set opened 0
 proc verdict {name errors} {
-    global passed failed
-    if {[llength $errors]} {
+    global passed failed opened open_rules open_file
+    set listed [dict exists $open_rules $name]
+    if {[llength $errors] && $listed} {
+        incr opened
+        foreach error [lrange $errors 0 19] { puts "OPEN $name: $error" }
+        puts "OPEN $name: listed in $open_file: [dict get $open_rules $name]"
+    } elseif {[llength $errors]} {
         incr failed
         foreach error [lrange $errors 0 19] { puts "FAIL $name: $error" }
         if {[llength $errors] > 20} { puts "FAIL $name: ... [expr {[llength $errors] - 20}] more" }
+    } elseif {$listed} {
+        incr failed
+        puts "FAIL $name: passes, but is listed as open in $open_file"
     } else {
         incr passed
         puts "PASS $name"
@@ -217,6 +248,37 @@ for {set level 1} {$level <= 4} {incr level} {
 }
 verdict channel_cells [lsort -unique $errors]
 
+# The registers of each level's probe (capture, ECC, compare), stash and
+# hash sit below the level's pair of SRAMs. Only registers keep their
+# module's name in the flat netlist, so their centre is taken.
+set errors {}
+for {set level 1} {$level <= 4} {incr level} {
+    set west [[dict get $sram $level,0] getBBox]
+    set east [[dict get $sram $level,1] getBBox]
+    foreach unit {probe stash hash} {
+        set sum 0.0
+        set count 0
+        foreach inst [$block getInsts] {
+            if {![string match "u_${unit}_l${level}.*" [$inst getName]]} continue
+            if {![[$inst getMaster] isSequential]} continue
+            set box [$inst getBBox]
+            set sum [expr {$sum + ([$box xMin] + [$box xMax]) / 2.0}]
+            incr count
+        }
+        if {!$count} {
+            lappend errors "no registers of u_${unit}_l${level}"
+            continue
+        }
+        set centre [expr {$sum / $count}]
+        if {$centre < [$west xMin] || $centre > [$east xMax]} {
+            lappend errors [format "u_%s_l%d registers centred at x %.1f um, outside %.1f to %.1f um" \
+                $unit $level [ord::dbu_to_microns [expr {round($centre)}]] \
+                [ord::dbu_to_microns [$west xMin]] [ord::dbu_to_microns [$east xMax]]]
+        }
+    }
+}
+verdict level_logic $errors
+
 # ------------------------------------------------------------------
 # Utilization and outline
 # ------------------------------------------------------------------
@@ -250,6 +312,12 @@ if {$chip_area ne ""} {
     }
     puts [format "starting utilization %.1f%%%s" [expr {100 * $start}] \
         [expr {$forced ? ", core width set by the channels" : ""}]]
+}
+foreach {side size} [list width [$core dx] height [$core dy]] {
+    if {abs([ord::dbu_to_microns $size] - $fp(core_$side)) > 0.001} {
+        lappend errors [format "core %s %.3f um, the frozen outline has %.3f um" $side \
+            [ord::dbu_to_microns $size] $fp(core_$side)]
+    }
 }
 
 # placed cells, taps and buffers included, fill left out
@@ -496,5 +564,5 @@ if {!$stitched} {
     verdict scan_chains $errors
 }
 
-puts "check_floorplan: $passed passed, $failed failed"
+puts "check_floorplan: $passed passed, $opened open, $failed failed"
 if {$failed} { exit 1 }

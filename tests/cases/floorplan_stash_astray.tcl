@@ -1,0 +1,11 @@
+# ------------------------------------------------------------------
+# floorplan_stash_astray.tcl   Level-1 stash registers moved east
+# ------------------------------------------------------------------
+
+set block [ord::get_db_block]
+set core  [$block getCoreArea]
+foreach inst [$block getInsts] {
+    if {![string match u_stash_l1.* [$inst getName]]} continue
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr {[$core xMax] - 20000}] $y
+}
