@@ -182,10 +182,16 @@ signoff-early: $(OUT_DIR)/5_scan.odb
 # Sign-off
 # ------------------------------------------------------------------
 
-# every group on the routed block, then the floorplan and scan check on it
+# every group on the routed block, then the project's own scripts on it;
+# each runs whatever the others give, and any failure fails the target
 signoff: $(OUT_DIR)/8_final.gds
 	signoff run signoff/lpm.toml -j $(SIGNOFF_JOBS); status=$$?; \
-	$(MAKE) floorplan-check CHECK_DB=$(OUT_DIR)/8_final.odb || status=1; exit $$status
+	$(MAKE) floorplan-check CHECK_DB=$(OUT_DIR)/8_final.odb || status=1; \
+	$(MAKE) fourstate || status=1; \
+	$(MAKE) scan-shift || status=1; \
+	$(MAKE) idle-power || status=1; \
+	$(MAKE) views || status=1; \
+	exit $$status
 
 # ------------------------------------------------------------------
 # Pictures

@@ -73,7 +73,9 @@ set skew_buffers [delay_early_port_registers $cts(port_skew_limit) $cts(skew_buf
 # ------------------------------------------------------------------
 
 repair_design -slew_margin $eco(slew_margin) -cap_margin $eco(slew_margin)
-repair_timing -setup -setup_margin $eco(setup_margin) -skip_pin_swap
+# setup by threshold swaps within each footprint, which keep the wires
+repair_timing -setup -setup_margin $eco(setup_margin) -skip_pin_swap -skip_buffering \
+    -skip_buffer_removal -skip_gate_cloning -match_cell_footprint
 repair_timing -hold -hold_margin $eco(hold_margin) -max_buffer_percent $eco(hold_buffers)
 set port_buffers [buffer_direct_inputs $route(port_buffer)]
 
