@@ -525,13 +525,17 @@ The core width is a multiple of 0.108 um (two sites) and the height a multiple
 of 2.16 um (eight rows). When the channels of section 8.2 need more width than
 1.4:1 at 53% gives, the core is widened to the channel minimum and keeps 53%,
 provided the aspect stays within 1.4 +- 0.02. The die adds a 4.32 um margin on
-each side. The table below gives the outline of the current RTL (STASH_DEPTH
-16, synthesis and floorplan of ``make flow`` at the commit that added the flow
-through placement). It is not frozen yet.
+each side.
 
-=====================  ==============
+The RTL is frozen at commit a8b2e8b (STASH_DEPTH 16), and the outline with it.
+The table below gives the frozen outline, computed from the synthesis of that
+RTL by ``make flow`` at commit df068f7. The floorplan script takes the core
+width and height as fixed values from then on. die_area_um2 = 35578 is the
+figure of the first complete sign-off run (run 16 of the runs table).
+
+=====================  ===============================
 Quantity               Value
-=====================  ==============
+=====================  ===============================
 synthesized area       17,143.9 um2
 of which macros        11,235.8 um2
 core                   213.948 x 151.2 um, 32,348.9 um2
@@ -539,7 +543,10 @@ utilization            53.0%
 aspect                 1.415
 die                    222.588 x 159.84 um, 35,578.5 um2
 channel width          20.047 um
-=====================  ==============
+=====================  ===============================
+
+Any later change to the RTL needs a reason from a report, a review or a
+failing test, and is listed in the runs table.
 
 
 8.2 Macro Row and Channels
