@@ -133,10 +133,12 @@ route: $(OUT_DIR)/7_route.odb
 $(OUT_DIR)/7_route.odb: $(STAMPS)/route.sum
 	$(call run_stage,route,$(OPENROAD) flow/route.tcl)
 
-# setup, hold, slew and input buffers on extracted parasitics
+# setup, hold, slew and input buffers on extracted parasitics; the router
+# gives the same result only at the same thread count, so it is pinned
+ECO_THREADS := 14
 eco: $(OUT_DIR)/7_2_eco.odb
 $(OUT_DIR)/7_2_eco.odb: $(STAMPS)/eco.sum
-	$(call run_stage,eco,$(OPENROAD) flow/eco.tcl)
+	$(call run_stage,eco,env FLOW_THREADS=$(ECO_THREADS) $(OPENROAD) flow/eco.tcl)
 
 # the DEF and netlist are written with the database
 final: $(OUT_DIR)/8_final.odb

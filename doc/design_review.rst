@@ -15,9 +15,10 @@ and the area, timing and power budgets. Each finding below has the failing
 case, its severity, the fix taken into the specification or the reason for
 none, and the test or run that covers it. A row stays open until that test or
 run passes on the current design. The status below is that of the bench runs
-of ``signoff run signoff/lpm.toml --only lock,design,bench`` and of ``make
-ci-flow`` on the RTL with STASH_DEPTH 16; the sign-off checks named in the
-table (gatesim, ir) have not finished in a full sign-off run yet.
+of ``signoff run signoff/lpm.toml --only lock,design,bench``, of the complete
+sign-off runs of the runs table (run 16 on the first routed block and run 22 on
+the rebuilt one), of the sign-off IR run with the grid fed at the strap ends
+(run 17) and of the idle-power script (run 18).
 
 2. Findings
 ===========
@@ -67,7 +68,8 @@ scripts.
        Specification 6.2 and 7.1.
      - ``test=core_reset`` (stash hit before, miss after); ``signoff
        gatesim`` from random and all-ones starts; the four-state reset run.
-     - open (test=core_reset and the four-state run pass; gatesim not yet run)
+     - closed (test=core_reset, the four-state run and ``signoff gatesim``
+       pass, run 22)
    * - R4
      - A stashed key still hits after CLEAR; CLEAR queued behind a starved
        kick chain never runs; a lookup sampled just before CLEAR hits level 1
@@ -114,7 +116,8 @@ scripts.
      - Power and IR are judged at SS by the specification's limits; the
        grid is sized to 2.0% there. Specification 8.5.
      - ``signoff ir`` at SS; idle-power script at SS and FF.
-     - open
+     - open (``signoff ir`` passes at SS, 0.74%, run 22; the idle-power
+       script fails, 19.2% at SS and 16.0% at FF, on run 22's netlist)
    * - R9
      - Hold buffers, scan repair and the clock tree add several thousand
        cells after synthesis, while a stash step is about 540 cells.
@@ -141,7 +144,8 @@ scripts.
        its own drop. Edge-only feeding would need about 40% of M5 and M7.
        Specification 8.5.
      - ``signoff ir``; integration notes with the current of each strap.
-     - open
+     - closed (``signoff ir`` passes, 0.74%, run 22; the notes give each
+       strap's current from that run)
    * - R12
      - An insert of a key that is present is undefined. Adding 10.1/16
        under an existing 10/8 entry needs child_valid set in the level-1
@@ -162,14 +166,14 @@ scripts.
        tracks, the drop in silicon exceeds what sign-off shows with the
        whole strap as a supply pin.
      - high
-     - Not fixed yet. The flow's IR estimate at placement (SS, 4 mW per
-       SRAM) gives 1.19% with the whole straps as sources and 10.29% with
-       sources only at both ends of the 20 M7 straps, so the case holds. M6
-       and M7 must be resized against the 2.5% limit before the outline is
-       fixed; until then the whole-strap feed of R11 is the stated
-       assumption.
-     - ``signoff ir`` with power sources at the strap ends only.
-     - open
+     - Not fixed. Sign-off IR with sources only at both ends of the 20 M7
+       straps of each net gives 5.22% (VDD) and 5.35% (VSS), against 0.74%
+       with the whole straps as sources, so the case holds. The outline was
+       frozen without resizing M6 and M7, so the whole-strap feed of R11
+       remains the stated assumption of the integration notes.
+     - ``signoff ir`` with power sources at the strap ends only
+       (signoff/lpm_strap_ends.toml).
+     - open (fails, run 17)
    * - R14
      - Software writes the operands and then INSERT, and a core reset comes
        before the register file takes the command. The reset clears the

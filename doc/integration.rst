@@ -18,44 +18,45 @@ running over the block's straps. The top level must therefore budget the drop
 along the straps itself, and that drop adds to the block's.
 
 The current that each strap takes from the top level is given below, at SS
-and the bench's workload, 65.2 mW in all. It is the current through the V6
-cuts under each strap in the sign-off IR run of run 16 (``python3
-scripts/strap_currents.py`` on its ir folder). It includes the SRAMs at the
+and the bench's workload, 65.3 mW in all. It is the current through the V6
+cuts under each strap in the sign-off IR run of run 22, on the rebuilt block
+(``python3 scripts/strap_currents.py`` on its ir folder). It includes the SRAMs at the
 fixed 4 mW each of the specification's limits, so it is an estimate. The
 straps are numbered from west to east.
 
 =====  ===========  ============  ===========  ============
 Strap  VDD x (um)   VDD (mA)      VSS x (um)   VSS (mA)
 =====  ===========  ============  ===========  ============
-1      5.992        5.40          5.320        4.82
-2      16.792       6.36          16.120       6.88
-3      27.592       1.31          26.920       1.30
-4      38.392       2.98          37.720       2.65
-5      49.192       7.91          48.520       8.11
-6      59.992       5.60          59.320       5.12
-7      70.792       7.72          70.120       8.31
-8      81.592       1.69          80.920       1.67
-9      92.392       3.63          91.720       3.33
-10     103.192      7.87          102.520      8.05
-11     113.992      6.28          113.320      5.82
-12     124.792      7.30          124.120      7.89
-13     135.592      1.65          134.920      1.65
-14     146.392      3.84          145.720      3.53
-15     157.192      7.66          156.520      7.82
-16     167.992      6.77          167.320      6.32
-17     178.792      6.73          178.120      7.35
-18     189.592      1.38          188.920      1.39
-19     200.392      3.80          199.720      3.53
-20     211.192      7.68          210.520      8.00
-all                 103.56                     103.56
+1      5.992        5.38          5.320        4.80
+2      16.792       6.28          16.120       6.80
+3      27.592       1.24          26.920       1.22
+4      38.392       2.99          37.720       2.67
+5      49.192       7.85          48.520       8.06
+6      59.992       5.63          59.320       5.15
+7      70.792       7.86          70.120       8.45
+8      81.592       1.75          80.920       1.73
+9      92.392       3.77          91.720       3.46
+10     103.192      7.95          102.520      8.15
+11     113.992      6.22          113.320      5.75
+12     124.792      7.27          124.120      7.87
+13     135.592      1.64          134.920      1.64
+14     146.392      3.88          145.720      3.58
+15     157.192      7.56          156.520      7.72
+16     167.992      6.63          167.320      6.17
+17     178.792      6.66          178.120      7.26
+18     189.592      1.59          188.920      1.60
+19     200.392      3.93          199.720      3.68
+20     211.192      7.64          210.520      7.96
+all                 103.72                     103.72
 =====  ===========  ============  ===========  ============
 
-The table below gives the drop of each feed at the same power.
+The table below gives the drop of each feed. Run 17 was made on the first
+routed block, at 65.2 mW.
 
 ==========================================  ===============  ======
 Feed                                        Drop, VDD / VSS  Run
 ==========================================  ===============  ======
-whole M7 straps held at the supply          0.74% (4.7 mV)   16
+whole M7 straps held at the supply          0.74% (4.7 mV)   22
 both ends of each M7 strap only             5.22% / 5.35%    17
 ==========================================  ===============  ======
 

@@ -17,8 +17,11 @@ run 6 on that of the testbench (a36e245), run 7 on that of the extended bench
 (e2a6c80), and runs 8 to 13 on the tree of the routing stages (87b24b5).
 Run 13's DRC count is the router's markers. Runs 14 and 15 are full sign-off
 runs on run 13's block, neither finished when recorded; the hold figure is at SS.
-No full run has been recorded with ``--record`` into runs/signoff.csv yet,
-because none has finished.
+Runs 16 to 18 were made on run 13's block with the tree of commit b694d79,
+whose design and flow files are those of 87b24b5. Runs 19 to 21 rebuilt the
+block from synthesis with the flow of commit 001a464, and runs 22 and 23 are
+sign-off runs on it; run 22 wrote runs/signoff.csv with ``--record``. From run
+16 on, the hold figure is the worst of the three corners.
 
 ===  ==========================================  ========  ========  =========  ========  ===  ==========  ===============  =================
 Run  Stage                                       WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  Area (um2)  Cells            Record
@@ -38,4 +41,12 @@ Run  Stage                                       WNS (ps)  TNS (ps)  Hold (ps)  
 13   detailed route, fill, extracted             -23.5     -72.5     -13.1      0         0    7,842.6     43,114           first_pass.rst
 14   full sign-off, stopped                      -23.5     -72.5     -31.0                                                  signoff_first.rst
 15   full sign-off, with pending                 -23.5     -72.5     -31.0                                                  signoff_first.rst
+16   full sign-off, complete                     -23.5     -72.5     -31.0                0    7,842.6     43,114           signoff_full.rst
+17   sign-off IR fed at the strap ends                                                                                      ir_strap_ends.rst
+18   idle over sustained power                                                                                              idle_power.rst
+19   rebuild, synthesis to global route          +20.2     0         +5.4       0              7,817.4     37,151 / 43,109  rebuild.rst
+20   rebuild, detailed route                     -1.9      -3.8      -8.9       0         0                                 rebuild.rst
+21   ECO, routed again, extracted                -0.8      -0.8      -10.9      0         0    7,849.6     43,514           rebuild.rst
+22   full sign-off, recorded                     -0.8      -0.8      -10.9                0    7,849.6     43,514           signoff_rebuilt.rst
+23   electrical, slack, clocks, record           -0.8      -0.8      -10.9                                                  signoff_rebuilt.rst
 ===  ==========================================  ========  ========  =========  ========  ===  ==========  ===============  =================

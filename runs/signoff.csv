@@ -1,0 +1,19 @@
+name,figure,value
+lpm,bench_idle_end_ns,10067
+lpm,bench_idle_start_ns,2067
+lpm,bench_latency_cycles,22
+lpm,bench_lookup_rate_mlps,1000
+lpm,bench_traffic_end_ns,14572
+lpm,bench_traffic_start_ns,6571
+lpm,cell_area_um2,7849.61
+lpm,core_area_um2,32348.9
+lpm,die_area_um2,35578.5
+lpm,excepted_endpoints,0
+lpm,exceptions,1
+lpm,hold_slack_ns,-0.010887
+lpm,period_ns,1
+lpm,power_mw,65.3449
+lpm,setup_slack_ns,-0.000826
+lpm,synth_cells,37143
+lpm,timed_endpoints,48182
+lpm,wire_length_um,511521

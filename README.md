@@ -11,78 +11,84 @@ reduced to M1-M7.
 
 ![Routed lpm block with fill](doc/lpm_route.png)
 
-The picture is the routed block of `make gds` (STASH_DEPTH 16, commit 87b24b5):
-the eight SRAMs along the north edge in mirrored pairs around four 20 um pin
-channels, the M7 supply straps, and the standard cells and fill below. The
-placed block alone is in doc/lpm_place.png.
+The picture is the routed block of `make gds` at the flow of commit 001a464
+(runs 19 to 21): the eight SRAMs along the north edge in mirrored pairs around
+four 20 um pin channels, the M7 supply straps, and the standard cells and fill
+below. The placed block of the first build is in doc/lpm_place.png.
 
 ## Status
 
-The design is not signed off. RTL, testbench, constraints and the flow to GDS
-are in place, and full `signoff run signoff/lpm.toml` runs have been started on
-the routed block (runs/signoff_first.rst). Neither finished: DRC, routing, IR,
-gate-level simulation and the remaining checks have given no verdict yet. The
-misses seen stand in signoff/pending. The RTL is not frozen.
+The design is not signed off. The last complete run of `signoff run
+signoff/lpm.toml` (run 22, on the block of commit 001a464, recorded into
+runs/signoff.csv) ends in SIGNOFF FAIL: 25 checks pass, slack is open under
+its pending rows, clocks fails on one port register, and electrical fails only
+because two pending rows had gone stale. Run 23 repeats electrical, slack,
+clocks and record with signoff/pending brought up to date: electrical and
+record pass, slack and clocks are open under their rows. Across the two runs
+26 checks pass and 2 are open (runs/signoff_rebuilt.rst). The RTL is frozen at commit a8b2e8b, with the
+outline below.
 
-Closed:
+Closed, each with its run:
 
-- Bench: all twelve runs pass on the RTL (`signoff run signoff/lpm.toml --only
-  lock,design,bench`, commit e2a6c80).
-- Mutants: 28 of 30 of all and 20 of 20 control mutants caught (`--only
-  mutants`, commit e2a6c80); the two survivors cannot be seen at the outputs
-  (runs/mutants.rst).
-- Coverage: 99.5% of lines and 99.2% of branches (`--only coverage`, commit
-  a36e245).
-- Placement at 1.0 ns: core_clk WNS +26.3 ps, TNS 0 at SS with ideal clocks
-  (`make ci-flow`, commit df068f7); `signoff run --early` on the stitched
-  placed database passes.
-- Routing: detailed route with zero router markers and no global-route
-  overflow (commit 87b24b5). In the second full sign-off run (run 15, commit
-  f35febc), size, structure, placement, design, equivalence, crossings, grid,
-  LVS (traced metal, no device deck for ASAP7), parasitics, corners, coverage,
-  macros and power pass.
-- Floorplan check: the placed and stitched block meets every rule, and each of
-  twelve bad inputs fails on its rule. Four-state reset check (`make
-  fourstate`) and scan shift simulation (`make scan-shift`) pass and fail on
-  their bad inputs.
+- RTL, testbench and model: the bench's twelve runs pass on the RTL and on the
+  synthesized and routed netlists from random and all-ones starts (bench and
+  gatesim, run 22). Coverage is 100% of lines and branches, and the mutants
+  are caught at 93% of all and 100% of control (run 22; both in `make ci`).
+- Logic: the routed netlist is proved equal to the synthesized one (equiv)
+  and, register by register, to the RTL (rtl), both in run 22. rtl failed in
+  run 16 until synthesis stopped recoding the insert engine's state machines.
+- Layout: DRC, routing (no router marker, no open or short), LVS (metal traced
+  to the cells' pins, since ASAP7 has no device deck), grid, placement,
+  macros, parasitics and corners pass (run 22).
+- Electrical: no pin over the slew limit and a buffer on every input
+  (electrical, run 22; its two failed items are the stale pending rows).
+- Power and IR: 65.3 mW at SS on the bench's workload, static drop 0.74%
+  with the whole M7 straps as supply pins (run 22). Power and IR include the
+  SRAMs at the specification's fixed 4 mW each, so they are estimates.
+- The project's own scripts on the routed block: the floorplan check (13
+  rules pass; level_logic is open, see below), the four-state reset check,
+  the scan shift simulation through all 16 chains of the routed netlist, and
+  the hand-off views (abstract LEF, Liberty at SS, TT and FF) with their check.
+  Each is seen to fail on its bad inputs (`-bad` targets).
 
-Open (each with its figure in signoff/pending):
+Open (each with its figure in signoff/pending or the floorplan open list):
 
-- No full sign-off run has finished, so DRC, routing, IR and gate-level
-  simulation have no verdict yet, and no run is recorded in runs/signoff.csv.
-- Routed timing: setup at SS -23.5 ps on 10 endpoints (cfg-to-core read data),
-  hold -31.0 ps at SS and -19.5 ps at FF from scan_in[6]; 14 pins over the
-  320 ps slew limit. No post-route repair has been run.
-- Seven inputs reach logic with no buffer.
-- The idle-power script is not written; the scan shift simulation has not run
-  on the routed netlist.
-- The level logic does not sit below its own channel as the floorplan plan asks
-  (runs/place_depth16.rst).
-- The block has 43,114 cells after routing (taps excluded), at STASH_DEPTH 16,
-  the top of its range, against the plan's 50,000 (runs/stash_depth.rst).
-- With the grid fed only at both ends of each M7 strap, as a top level without
-  M8 must feed it, the flow's IR estimate is 10.3%, against 2.5%
-  (design review R13).
-- Rows R3, R8, R11 and R13 of the design review table are open.
+- Setup -0.8 ps at SS on one cfg-to-core read path, and hold -10.9 ps at FF
+  (-0.8 ps at SS) on two paths, both new after the ECO routed the block again.
+- Port skew: one scan-end register, u_write_l4.wdata[127], is clocked 53.9 ps
+  before the mean core_clk arrival at SS, against 50 ps. The flow measured
+  its port registers at the fast corner only.
+- Idle power: 19.2% of the sustained standard-cell power at SS and 16.0% at
+  FF, against 15% (`make idle-power` on run 22's netlist, runs/idle_power.rst
+  for the cause). The fix needs an RTL change to the clock gating.
+- End-fed grid: with the M7 straps fed only at both ends, sign-off IR gives
+  5.22% (VDD) and 5.35% (VSS) against 2.5% (run 17, design review R13).
+- The level registers do not all sit below their own SRAM pair (floorplan
+  rule level_logic, listed in scripts/floorplan_open.txt).
+- The locked limits plan 100,000 cells, twice the requirements' 50,000. The
+  block has 43,514 placed cells (taps excluded) at STASH_DEPTH 16, the top of
+  its range (runs/stash_depth.rst).
 
 ## Targets
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Lookup rate | at least 1000 Mlookups/s | 1000 | bench `test=workload` | e2a6c80 |
-| Latency | at most 23 cycles | 22 | bench `test=workload` | e2a6c80 |
-| core_clk at placement, SS | WNS -50 ps or better | +26.3 ps, TNS 0 | runs table, run 5 | df068f7 |
-| core_clk after routing, SS | WNS 0 or better | -23.5 ps, TNS -72.5 ps | runs table, run 13 | 87b24b5 |
-| Hold after routing | 0 or better | -31.0 ps (SS), -19.5 ps (FF) | full sign-off run | 87b24b5 |
-| Router markers | 0 | 0 | runs table, run 13 | 87b24b5 |
-| Cells | about 50,000 | 43,114 after routing (taps excluded) | runs table, run 13 | 87b24b5 |
-| Starting utilization | 53% at 1.4:1 | 53.0%, 213.948 x 151.2 um core, aspect 1.415 | `make flow` | df068f7 |
-| SLVT share | at most 28% of cells | 0.5% at placement | runs table, run 5 | df068f7 |
-| Static IR drop, SS | at most 2.5% | 1.19% (flow estimate at placement); 10.3% fed at the strap ends | `make ir`, `make ir-ends` | 87b24b5 |
-| Coverage | 90% lines and branches | 99.5% lines, 99.2% branches | `--only coverage` | a36e245 |
-| Mutants | 85% of all, 70% of control | 93% of all, 100% of control | `--only mutants` | e2a6c80 |
-| Idle power | at most 15% of workload | not measured | | |
-| Power, IR, DRC at sign-off | every check | power passes; IR and DRC not finished | runs table, run 15 | f35febc |
+| Lookup rate | at least 1000 Mlookups/s | 1000 | 22, bench `test=workload` | 001a464 |
+| Latency | at most 23 cycles | 22 | 22, bench `test=workload` | 001a464 |
+| core_clk setup, SS | 0 or better | -0.8 ps, 1 endpoint | 22 | 001a464 |
+| Hold, every corner | 0 or better | -10.9 ps (FF), -6.5 ps (TT), -0.8 ps (SS) | 22 | 001a464 |
+| Port skew, SS | at most 50 ps | 53.9 ps | 22 | 001a464 |
+| Clock skew | | 135.3 ps | 22 | 001a464 |
+| Slew and port buffers | every pin, every input | pass | 22 | 001a464 |
+| DRC, routing, LVS | no violation | pass | 22 | 001a464 |
+| Cells | about 50,000 | 43,514 placed, taps excluded | 22 | 001a464 |
+| Outline | 1.4:1 at 53% | core 213.948 x 151.2 um (32,348.9 um2), aspect 1.415, 53.0%; die 222.588 x 159.84 um, die_area_um2 35578 | 16, 22 | a8b2e8b (RTL) |
+| SLVT share | at most 28% of cells | 0.8% at placement | 19 | 001a464 |
+| Static IR drop, SS | at most 2.5% | 0.74% (whole straps); 5.22% / 5.35% fed at the strap ends | 22; 17 | 001a464; b694d79 |
+| Power, SS | | 65.3 mW (estimate) | 22 | 001a464 |
+| Idle power | at most 15% of workload | 19.2% (SS), 16.0% (FF) | `make idle-power` on 22's netlist | 001a464 |
+| Coverage | 90% of lines and branches | 100%, 100% | 22 | 001a464 |
+| Mutants | 85% of all, 70% of control | 93%, 100% | 22 | 001a464 |
 
 The SRAM has only a typical-corner view in the kit, so every timing and power
 figure that includes the macros is an estimate.
@@ -90,27 +96,39 @@ figure that includes the macros is an estimate.
 ## Building and testing
 
 The project needs these tools on the PATH: `signoff` (the sign-off command,
-which judges every result), `yosys` with `read_slang`, `openroad`,
-`verilator`, `iverilog`, `klayout`, GNU make and Tcl, and the ASAP7 platform of
+which judges every result), `yosys` with `read_slang`, `openroad`, `sta`,
+`verilator`, `iverilog`, `klayout`, GNU make, Tcl and Python 3, and the ASAP7 platform of
 OpenROAD-flow-scripts in `$FLOW_HOME` (default `/opt/orfs/flow`).
 
 The test command is
 
     make ci
 
-It runs `signoff run signoff/lpm.toml --only lock,design,bench,mutants`, then
-the flow through placement and scan stitching from an empty build folder with
-its checks: the place check, the floorplan check and its bad inputs, and
-`signoff run signoff/lpm.toml --early` on the stitched database. It takes about
-20 minutes on 15 cores. `.ci/run` installs what it needs and calls it.
+It runs `signoff run signoff/lpm.toml --only
+lock,design,bench,coverage,mutants`, then the flow through placement and scan
+stitching from an empty build folder with its checks: the place check, the
+floorplan check and its bad inputs, and `signoff run signoff/lpm.toml --early`
+on the stitched database. It took 907 s on a clean clone of commit 757371a.
+`.ci/run` installs what it needs and calls it.
 
-`make signoff` builds everything from a clean checkout to GDS (about two hours,
-most of it detailed routing), then runs `signoff run signoff/lpm.toml` and the
-floorplan check on the routed block. It is outside CI. Other targets:
-`make flow` (synthesis, floorplan, grid, placement), `make gds`, `make reports`,
-`make ir`, `make ir-ends`, `make image`, `make image-route`, `make fourstate`,
-`make scan-shift` and their `-bad` forms. Every stage saves its database under
-`build/flow` and is redone only when the content of its inputs changes.
+`make signoff` builds everything from a clean checkout to GDS (about three
+hours on eight threads, most of it the two detailed routes), then runs `signoff
+run signoff/lpm.toml` and the project's own scripts on the routed block: the
+floorplan check, `make fourstate`, `make scan-shift`, `make idle-power` and
+`make views`. It is outside CI. The flow's stages are synthesis, floorplan,
+grid, placement, scan, clock tree, global route, detailed route, ECO (repair
+on extracted parasitics at SS, TT and FF, and routing again after any added or
+resized cell), final and GDS. Detailed route runs on eight threads and the
+ECO stage on fourteen, the counts of runs 20 and 21, since the router repeats
+its result only at the same thread count. Other targets: `make flow`, `make gds`, `make
+views`, `make reports`, `make ir`, `make ir-ends`, `make image`, `make
+image-route`, `make fourstate`, `make scan-shift`, `make idle-power` and their
+`-bad` forms. Every stage saves its database under `build/flow` and is redone
+only when the content of its inputs changes.
+
+Only SIGNOFF PASS from `signoff` is a sign-off. The project's own scripts
+measure what the command does not, and none of them tests, wraps or repeats
+its checks.
 
 The block is flat, so flat timing across a hierarchy does not apply to it.
 
@@ -124,7 +142,7 @@ The block is flat, so flat timing across a hierarchy does not apply to it.
 | tb/ | self-checking testbench and the SRAM model |
 | constraints/ | SDC by mode (func, shift) |
 | flow/, Makefile | the flow as a Tcl library driven by make |
-| scripts/ | the floorplan and scan target check |
+| scripts/ | the project's own checks: floorplan, four-state reset, scan shift, idle power; strap currents |
 | tests/cases/ | bad inputs of the project's own checks |
-| signoff/ | sign-off configuration and the specification's locked limits |
-| runs/ | runs table, run records and path excerpts |
+| signoff/ | sign-off configuration, the specification's locked limits, pending misses, strap-end IR configuration |
+| runs/ | runs table, run records, path excerpts, and signoff.csv (written by `signoff run signoff/lpm.toml --record`) |
