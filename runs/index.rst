@@ -20,7 +20,8 @@ runs on run 13's block, neither finished when recorded; the hold figure is at SS
 Runs 16 to 18 were made on run 13's block with the tree of commit b694d79,
 whose design and flow files are those of 87b24b5. Runs 19 to 21 rebuilt the
 block from synthesis with the flow of commit 001a464, and runs 22 and 23 are
-sign-off runs on it; run 22 wrote runs/signoff.csv with ``--record``. From run
+sign-off runs on it; run 22 wrote runs/signoff.csv with ``--record``. Runs 24
+and 25 tried a further stage that was withdrawn. From run
 16 on, the hold figure is the worst of the three corners.
 
 ===  ==========================================  ========  ========  =========  ========  ===  ==========  ===============  =================
@@ -49,4 +50,6 @@ Run  Stage                                       WNS (ps)  TNS (ps)  Hold (ps)  
 21   ECO, routed again, extracted                -0.8      -0.8      -10.9      0         0    7,849.6     43,514           rebuild.rst
 22   full sign-off, recorded                     -0.8      -0.8      -10.9                0    7,849.6     43,514           signoff_rebuilt.rst
 23   electrical, slack, clocks, record           -0.8      -0.8      -10.9                                                  signoff_rebuilt.rst
+24   threshold swaps after the ECO, withdrawn    +8.1      0         -10.9                                                  rebuild.rst
+25   sign-off of run 24, stopped: LVS fails      +8.1      0         -10.9                                                  rebuild.rst
 ===  ==========================================  ========  ========  =========  ========  ===  ==========  ===============  =================

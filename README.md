@@ -55,6 +55,8 @@ Open (each with its figure in signoff/pending or the floorplan open list):
 
 - Setup -0.8 ps at SS on one cfg-to-core read path, and hold -10.9 ps at FF
   (-0.8 ps at SS) on two paths, both new after the ECO routed the block again.
+  A stage of threshold swaps after the ECO met setup and the port skew below,
+  but its GDS lost 7 shapes at LVS, so it was withdrawn (runs 24 and 25).
 - Port skew: one scan-end register, u_write_l4.wdata[127], is clocked 53.9 ps
   before the mean core_clk arrival at SS, against 50 ps. The flow measured
   its port registers at the fast corner only.
