@@ -88,3 +88,10 @@ min    = 1000
 [[goal]]
 figure = "bench_latency_cycles"
 max    = 23
+
+# outline fixed at RTL freeze: 1.4:1 (width:height) at 53% utilization,
+# core 213.948 x 151.2 um with a 4.32 um margin on each side
+[[goal]]
+figure = "die_area_um2"
+min    = 35578
+max    = 35579
