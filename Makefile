@@ -46,7 +46,7 @@ endef
 
 
 .PHONY: all flow tech synth floorplan pdn place scan cts grt route eco final gds place-check floorplan-check \
-        ir ir-ends reports image image-route floorplan-check-bad place-check-bad signoff-early signoff \
+        ir reports image image-route floorplan-check-bad place-check-bad signoff-early signoff \
         ci ci-flow clean-flow FORCE
 
 all: flow
@@ -84,7 +84,7 @@ $(STAMPS)/route.sum: $(OUT_DIR)/7_1_grt.odb FORCE
 	@$(STAMP) $@ $< flow/route.tcl $(FLOW_TCL)
 
 $(STAMPS)/eco.sum: $(OUT_DIR)/7_route.odb FORCE
-	@$(STAMP) $@ $< flow/eco.tcl $(FLOW_TCL) $(SDC)
+	@$(STAMP) $@ $< flow/extract.tcl flow/eco.tcl $(FLOW_TCL) $(SDC)
 
 $(STAMPS)/final.sum: $(OUT_DIR)/7_2_eco.odb FORCE
 	@$(STAMP) $@ $< flow/final.tcl $(FLOW_TCL) $(SDC)
@@ -129,16 +129,18 @@ grt: $(OUT_DIR)/7_1_grt.odb
 $(OUT_DIR)/7_1_grt.odb: $(STAMPS)/grt.sum
 	$(call run_stage,grt,$(OPENROAD) flow/grt.tcl)
 
+# the router gives the same result only at the same thread count, so both
+# routing stages pin it
+ROUTE_THREADS := 12
 route: $(OUT_DIR)/7_route.odb
 $(OUT_DIR)/7_route.odb: $(STAMPS)/route.sum
-	$(call run_stage,route,$(OPENROAD) flow/route.tcl)
+	$(call run_stage,route,env FLOW_THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/route.tcl)
 
-# setup, hold, slew and input buffers on extracted parasitics; the router
-# gives the same result only at the same thread count, so it is pinned
-ECO_THREADS := 14
+# setup, hold, slew and input buffers on extracted parasitics
 eco: $(OUT_DIR)/7_2_eco.odb
 $(OUT_DIR)/7_2_eco.odb: $(STAMPS)/eco.sum
-	$(call run_stage,eco,env FLOW_THREADS=$(ECO_THREADS) $(OPENROAD) flow/eco.tcl)
+	$(call run_stage,extract,$(OPENROAD) flow/extract.tcl)
+	$(call run_stage,eco,env FLOW_THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/eco.tcl)
 
 # the DEF and netlist are written with the database
 final: $(OUT_DIR)/8_final.odb
@@ -171,10 +173,6 @@ reports: $(OUT_DIR)/4_place.odb
 
 ir: $(OUT_DIR)/4_place.odb
 	$(call run_stage,ir,$(OPENROAD) flow/ir.tcl)
-
-# the same grid fed only at both ends of each M7 strap
-ir-ends: $(OUT_DIR)/4_place.odb
-	$(call run_stage,ir-ends,env IR_FEED=ends $(OPENROAD) flow/ir.tcl)
 
 # the stitched database, since the shift SDC times the chains' ports
 signoff-early: $(OUT_DIR)/5_scan.odb

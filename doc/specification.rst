@@ -586,16 +586,50 @@ where they cross, because those paths are timed as synchronous.
 --------------
 
 The grid uses M1 and M2 rails, M5 vertical straps, M6 horizontal straps and M7
-vertical straps, and a grid over each SRAM joining its M4 supply pins. The M7
-straps, over their whole length, are the block's supply pins, where the top
-level's grid lands (see the integration notes). The static IR limit is 2.5% of
-the supply per rail at the SS corner, where a fixed 4 mW per SRAM draws the
-most current and leakage is highest. The grid is sized for 2.0% there, with at
-least 80% of the M6 and M7 tracks left for signals.
+vertical straps, and a grid over each SRAM joining its M4 supply pins. With no
+layer above M7, the top level can join the block only at the ends of its M7
+straps, so the straps run to the north and south die edges and the block's
+supply pins are 2 um of each strap at both ends. The static IR limit is 2.5% of
+the supply per rail at the SS corner, where a fixed 4 mW per SRAM draws the most
+current and leakage is highest. The grid is sized for 2.0% there.
 
-The SRAMs alone draw 8 x 4 mW / 0.63 V = 51 mA. Feeding M7 only at the strap
-ends on the north and south edges is not assumed. That case remains open in the
-design review table.
+The current flows north and south, in the M5 and M7 straps, so those carry the
+width. M6 only spreads it between straps. A strap fed at both ends with its
+current drawn evenly along its length L drops I R / 8 at its middle, where R is
+its end-to-end resistance. For a grid of vertical straps, with j the current
+per um of block width, the drop at the middle is::
+
+    V = j L / (8 G),   G = sum over layers of W / (p rho)
+
+where W is the strap width, p the pitch between straps of one net and rho the
+sheet resistance. The table below gives the values.
+
+=======================================  ==============================
+Quantity                                 Value
+=======================================  ==============================
+current per rail at SS (run 22)          103.7 mA, of which SRAMs 51 mA
+standard-cell current per um of width    52.7 mA / 213.9 um = 0.246 mA/um
+strap length L (die height)              159.84 um
+sheet resistance M5, M7 (kit RC tables)  0.46, 0.40 ohm per square
+M7 straps, each net                      0.544 um every 2.7 um
+M5 straps, each net                      0.408 um every 5.4 um
+M6 straps, each net                      0.288 um every 5.4 um
+G                                        0.50 (M7) + 0.16 (M5) = 0.67 /ohm
+strap drop from the standard cells       7.4 mV (1.2%)
+local drop, rails and vias (run 17)      about 5 mV (0.8%)
+expected drop                            about 12.4 mV (2.0%)
+=======================================  ==============================
+
+The SRAMs' current enters at the north ends, next to the macros, so it is left
+out of the strap drop. The same model gives 33 mV (5.2%) for the earlier grid
+(M7 every 10.8 um, M5 0.12 um), which is what sign-off measured with that grid
+fed at its strap ends (run 17). M7 widths stop at 0.544 um in the kit's width
+table, so the M7 pitch carries the change.
+
+The M7 straps take 40% of the M7 width and the M5 straps 15% of the M5 width
+over the rows. Global routing of the earlier block used 1.0% of the M7 and 9.3%
+of the M5 capacity for signals (run 20), so the signals keep ample room.
+
 
 9. Size
 =======

@@ -346,45 +346,54 @@ proc port_registers {} {
     return [dict values $found]
 }
 
-proc clock_arrival {inst} {
-    return [get_property [get_pins "[$inst getName]/CLK"] arrival_min_rise]
+# latency of a register's clock pin at each corner, as the SDC measures it
+proc pin_latency {pin clock} {
+    sta::worst_slack_cmd max
+    set vertex [lindex [$pin vertices] 0]
+    set edge [::clock_arrival::active_edge $vertex]
+    return [dict get [::clock_arrival::at_vertex $vertex $edge] $clock]
 }
 
-proc mean_arrivals {} {
-    set arrivals [dict create]
-    foreach inst [[block] getInsts] {
-        if {![[$inst getMaster] isSequential] || [clock_gate $inst]} continue
-        if {[$inst findITerm CLK] eq "NULL"} continue
-        set clocks [get_property [get_pins "[$inst getName]/CLK"] clocks]
-        if {[llength $clocks] != 1} continue
-        dict lappend arrivals [get_full_name $clocks] [clock_arrival $inst]
+# offset from the clock's mean at the corner where the register is earliest
+proc early_offset {corners means} {
+    set offsets {}
+    dict for {corner time} $corners {
+        lappend offsets [sta::time_sta_ui [expr {$time - [dict get $means $corner]}]]
     }
-    return [dict map {clock values} $arrivals { expr {[tcl::mathop::+ {*}$values] / [llength $values]} }]
+    return [tcl::mathfunc::min {*}$offsets]
 }
 
 # Registers on port paths must be clocked within the specification's 5% of
-# the period of their clock's mean arrival, since the port budgets count
-# from that mean. One clocked earlier than the limit given gets buffers
-# ahead of its clock pin, at most three.
+# the period of their clock's mean arrival at every corner, since the port
+# budgets count from that mean. Each corner is measured against its own
+# mean, as the SDC does. One clocked earlier than the limit given gets
+# buffers ahead of its clock pin, at most three.
 proc delay_early_port_registers {limit master file} {
     set added_all 0
     set micron [[block] getDbUnitsPerMicron]
-    set means [mean_arrivals]
+    set latency [dict create]
+    set means [dict create]
+    foreach clock {core_clk cfg_clk} {
+        lassign [::clock_arrival::measure $clock] name pins clock_means
+        if {![dict size $clock_means]} { fail "no propagated arrival of $clock" }
+        dict set means $clock $clock_means
+        dict for {pin corners} $pins { dict set latency [sta::get_full_name $pin] [list $clock $corners] }
+    }
     set channel [open $file w]
     foreach inst [port_registers] {
-        set clocks [get_property [get_pins "[$inst getName]/CLK"] clocks]
-        if {[llength $clocks] != 1} continue
-        set clock [get_full_name $clocks]
-        set before [expr {[clock_arrival $inst] - [dict get $means $clock]}]
+        set clock_pin [get_pins "[$inst getName]/CLK"]
+        set key [get_full_name $clock_pin]
+        if {![dict exists $latency $key]} { fail "no clock arrival at $key" }
+        lassign [dict get $latency $key] clock corners
+        set before [early_offset $corners [dict get $means $clock]]
         set offset $before
         for {set added 0} {$offset < -$limit && $added < 3} {incr added} {
-            set clock_pin [get_pins "[$inst getName]/CLK"]
             lassign [$inst getLocation] x y
             insert_buffer -buffer_cell $master -net [get_nets -of_objects $clock_pin] \
                 -load_pins $clock_pin -buffer_name port_skew_$added_all \
                 -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]]
             incr added_all
-            set offset [expr {[clock_arrival $inst] - [dict get $means $clock]}]
+            set offset [early_offset [pin_latency $clock_pin $clock] [dict get $means $clock]]
         }
         if {abs($before) > $limit || $added} {
             puts $channel [format "%-50s %-8s %7.1f ps -> %7.1f ps  %d buffers" [$inst getName] $clock \
@@ -393,5 +402,70 @@ proc delay_early_port_registers {limit master file} {
     }
     close $channel
     puts "ports: $added_all clock buffers ahead of port registers"
+    return $added_all
+}
+
+# registers behind a clock gate, through the buffers of its subtree
+proc gate_sinks {gate} {
+    set sinks {}
+    set queue [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        if {$net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} continue
+            set inst [$iterm getInst]
+            if {[clock_gate $inst]} continue
+            if {[[$inst getMaster] isSequential]} { lappend sinks $inst; continue }
+            foreach other [$inst getITerms] {
+                if {[$other getIoType] eq "OUTPUT"} { lappend queue [$other getNet] }
+            }
+        }
+    }
+    return $sinks
+}
+
+# mean latency of a group of registers at each corner
+proc group_latency {insts clock} {
+    set sums [dict create]
+    foreach inst $insts {
+        dict for {corner time} [pin_latency [get_pins "[$inst getName]/CLK"] $clock] {
+            set sum [expr {[dict exists $sums $corner] ? [dict get $sums $corner] : 0.0}]
+            dict set sums $corner [expr {$sum + $time}]
+        }
+    }
+    return [dict map {corner sum} $sums { expr {$sum / [llength $insts]} }]
+}
+
+# The tree builder balances each gate's subtree on its own and puts the
+# gates at different depths, so whole gated groups land up to 64 ps ahead
+# of the clock's mean at SS. Buffers ahead of such a gate's clock pin move
+# its group back within the limit given.
+proc delay_early_gates {limit master file} {
+    set micron [[block] getDbUnitsPerMicron]
+    lassign [::clock_arrival::measure core_clk] name pins means
+    if {![dict size $means]} { fail "no propagated arrival of core_clk" }
+    set channel [open $file w]
+    set added_all 0
+    foreach gate [[block] getInsts] {
+        if {![clock_gate $gate]} continue
+        set sinks [gate_sinks $gate]
+        if {![llength $sinks]} continue
+        set before [early_offset [group_latency $sinks core_clk] $means]
+        set offset $before
+        set clock_pin [get_pins "[$gate getName]/CLK"]
+        for {set added 0} {$offset < -$limit && $added < 6} {incr added} {
+            lassign [$gate getLocation] x y
+            insert_buffer -buffer_cell $master -net [get_nets -of_objects $clock_pin] \
+                -load_pins $clock_pin -buffer_name gate_skew_$added_all \
+                -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]]
+            incr added_all
+            set offset [early_offset [group_latency $sinks core_clk] $means]
+        }
+        puts $channel [format "%-45s %4d registers %7.1f ps -> %7.1f ps  %d buffers" [$gate getName] \
+            [llength $sinks] $before $offset $added]
+    }
+    close $channel
+    puts "gates: $added_all clock buffers ahead of early clock gates"
     return $added_all
 }

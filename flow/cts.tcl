@@ -16,10 +16,12 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # Clock trees
 # ------------------------------------------------------------------
 
+# No dummy loads: they balance branches by burning clock power in idle,
+# against the specification's idle limit.
 repair_clock_inverters
 clock_tree_synthesis -root_buf $cts(root_buffer) -buf_list $cts(buffers) \
     -sink_clustering_enable -sink_clustering_size $cts(cluster_size) \
-    -sink_clustering_max_diameter $cts(cluster_diameter) -repair_clock_nets
+    -sink_clustering_max_diameter $cts(cluster_diameter) -repair_clock_nets -dont_use_dummy_load
 
 set_placement_padding -global -left 0 -right 0
 detailed_placement

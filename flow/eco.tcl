@@ -19,13 +19,9 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # Extracted parasitics and constraints
 # ------------------------------------------------------------------
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out_dir/7_2_eco_before.spef
 foreach corner {SS TT FF} {
-    read_spef -corner $corner $out_dir/7_2_eco_before.spef
+    read_spef -corner $corner $out_dir/7_route.spef
 }
-file delete $out_dir/7_2_eco_before.spef
 
 # The port budgets count from the register nearest the mean clock arrival,
 # which is only found as sign-off finds it once the parasitics are read.
@@ -111,23 +107,14 @@ check_placement -verbose
 global_route -end_incremental -congestion_report_file $report_dir/7_2_eco_congestion.rpt
 
 # ------------------------------------------------------------------
-# Detailed route again
+# Detailed route of the changed nets
 # ------------------------------------------------------------------
 
-# With the old wires kept, the router still took every net's guide and
-# conflicted with its own earlier wires (1.9 million markers at 80% of the
-# first pass). So after any change every signal and clock wire is removed,
-# and the block is routed again from the incremental global route.
-set rerouted 0
+# The incremental global route gave new guides only to the nets of new and
+# resized cells and removed their wires. The router keeps every other wire,
+# since this session never extracted and the router's patches are intact.
 set markers 0
 if {$changed} {
-    foreach net [[block] getNets] {
-        if {[$net isSpecial]} continue
-        set wire [$net getWire]
-        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-        incr rerouted
-    }
-    puts "eco: $rerouted nets to route"
     detailed_route -output_drc $report_dir/7_2_eco_drc.rpt -droute_end_iter $route(end_iteration) -verbose 1
     if {![design_is_routed]} { fail "design has unrouted nets" }
     set channel [open $report_dir/7_2_eco_drc.rpt r]
@@ -147,7 +134,6 @@ set channel [open $report_dir/7_2_eco_summary.txt w]
 puts $channel [format "port_buffers     %8d" $port_buffers]
 puts $channel [format "skew_buffers     %8d" $skew_buffers]
 puts $channel [format "changed_cells    %8d" $changed]
-puts $channel [format "rerouted_nets    %8d" $rerouted]
 puts $channel [format "router_markers   %8d" $markers]
 close $channel
 report_stage_cells $report_dir/7_2_eco_cells.txt

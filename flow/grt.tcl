@@ -6,7 +6,8 @@ source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/settings.tcl
 source $flow_dir/checks.tcl
 
-read_libraries
+# hold is repaired at all three corners, since TT missed at sign-off too
+read_libraries {SS TT FF}
 load_stage 6_cts
 set_cell_choices
 

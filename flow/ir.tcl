@@ -22,66 +22,51 @@ set_pdnsim_net_voltage -net VSS -voltage 0
 
 report_power -scene SS > $report_dir/ir_power.txt
 
-# The M7 straps are the block pins, so they are the sources over their
-# length. With IR_FEED=ends each strap is fed only at its north and south
-# ends, as a top level without M8 would feed it.
-set feed full
-if {[info exists ::env(IR_FEED)] && $::env(IR_FEED) ne ""} { set feed $::env(IR_FEED) }
-if {$feed ni {full ends}} { fail "IR_FEED is '$feed', not full or ends" }
-set prefix [expr {$feed eq "full" ? "ir" : "ir_ends"}]
-
-proc strap_end_sources {net file voltage} {
+# Each net is fed at its block pins, the two ends of every M7 strap.
+proc pin_sources {net file voltage} {
     set channel [open $file w]
-    set straps 0
-    foreach swire [[[block] findNet $net] getSWires] {
-        foreach box [$swire getWires] {
-            if {[$box isVia] || [[$box getTechLayer] getName] ne "M7"} continue
-            set width [expr {min([$box getDX], [$box getDY])}]
-            if {[$box getDY] < [$box getDX]} { fail "M7 strap of $net runs east to west" }
+    set pins 0
+    foreach bpin [[[block] findBTerm $net] getBPins] {
+        foreach box [$bpin getBoxes] {
             set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-            foreach y [list [expr {[$box yMin] + $width / 2}] [expr {[$box yMax] - $width / 2}]] {
-                puts $channel [format "%.4f, %.4f, %.4f, %.3f" $x [ord::dbu_to_microns $y] \
-                    [ord::dbu_to_microns $width] $voltage]
-            }
-            incr straps
+            set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+            set size [ord::dbu_to_microns [expr {min([$box getDX], [$box getDY])}]]
+            puts $channel [format "%.4f, %.4f, %.4f, %.3f" $x $y $size $voltage]
+            incr pins
         }
     }
     close $channel
-    if {!$straps} { fail "no M7 straps on $net" }
-    return $straps
+    if {!$pins} { fail "no block pins on $net" }
+    return $pins
 }
 
 # The tool's report goes to the log only, so the drop is taken from the
 # voltages it writes at every cell's supply pin.
-set summary [open $report_dir/${prefix}_drop.txt w]
+set summary [open $report_dir/ir_drop.txt w]
 foreach net {VDD VSS} {
-    set voltages $report_dir/${prefix}_$net.csv
+    set voltages $report_dir/ir_$net.csv
+    set sources $report_dir/ir_$net.vsrc
     file delete $voltages
-    if {$feed eq "full"} {
-        analyze_power_grid -net $net -corner SS -source_type FULL -voltage_file $voltages
-    } else {
-        set sources $report_dir/${prefix}_$net.vsrc
-        set straps [strap_end_sources $net $sources [expr {$net eq "VDD" ? $supply : 0}]]
-        puts $summary "$net fed at both ends of $straps M7 straps"
-        analyze_power_grid -net $net -corner SS -vsrc $sources -voltage_file $voltages
-    }
+    set pins [pin_sources $net $sources [expr {$net eq "VDD" ? $supply : 0}]]
+    puts $summary "$net fed at its $pins block pins"
+    analyze_power_grid -net $net -corner SS -vsrc $sources -voltage_file $voltages
     if {![file exists $voltages]} { fail "no voltage file for $net" }
 
     set channel [open $voltages r]
     gets $channel
     set worst ""
-    set pins 0
+    set count 0
     while {[gets $channel line] >= 0} {
         set voltage [lindex [split $line ,] end]
         if {![string is double -strict $voltage]} { fail "unread line in $voltages: $line" }
         set drop [expr {$net eq "VDD" ? $supply - $voltage : $voltage}]
         if {$worst eq "" || $drop > $worst} { set worst $drop }
-        incr pins
+        incr count
     }
     close $channel
-    if {!$pins} { fail "no pins in $voltages" }
+    if {!$count} { fail "no pins in $voltages" }
     puts $summary [format "%-4s worst drop %6.2f mV  %5.2f%% of %.2f V over %d pins" $net \
-        [expr {1000 * $worst}] [expr {100 * $worst / $supply}] $supply $pins]
+        [expr {1000 * $worst}] [expr {100 * $worst / $supply}] $supply $count]
 }
 close $summary
-puts [read [open $report_dir/${prefix}_drop.txt]]
+puts [read [open $report_dir/ir_drop.txt]]

@@ -33,7 +33,7 @@ set fp(pin_pitch)     4
 
 set pdn(rail_width)   0.018
 set pdn(rail_pitch)   0.54
-set pdn(m5_width)     0.12
+set pdn(m5_width)     0.408
 set pdn(m5_spacing)   0.072
 set pdn(m5_pitch)     5.4
 set pdn(m5_offset)    0.3
@@ -45,8 +45,10 @@ set pdn(m6_pitch)     5.4
 set pdn(m6_offset)    0.513
 set pdn(m7_width)     0.544
 set pdn(m7_spacing)   0.128
-set pdn(m7_pitch)     10.8
+set pdn(m7_pitch)     2.7
 set pdn(m7_offset)    1.0
+# supply pins at each end of every M7 strap
+set pdn(pin_length)   2.0
 # IR estimate: SS supply, 4 mW per SRAM, cells at the default activity
 set pdn(sram_power_w)   0.004
 set pdn(input_activity) 0.2
@@ -100,8 +102,10 @@ set cts(skew_buffer)       BUFx2_ASAP7_75t_L
 # ------------------------------------------------------------------
 
 set route(layer_adjustment) 0.25
-set route(setup_margin)     20
-set route(hold_margin)      10
+# Detailed routing took up to 22 ps of setup and 13 ps of hold from the
+# global-route figures (runs 20 and 21), so the repair keeps twice that.
+set route(setup_margin)     40
+set route(hold_margin)      25
 set route(end_iteration)    64
 set route(port_buffer)      BUFx4_ASAP7_75t_L
 
