@@ -324,3 +324,19 @@ idle-power:
 
 idle-power-bad:
 	tclsh scripts/idle_power/idle_power.tcl -bad
+
+# ------------------------------------------------------------------
+# Clock tree report
+# ------------------------------------------------------------------
+
+.PHONY: clock-report clock-report-bad
+
+# Arrivals by sink group at SS, TT and FF, one session a corner. The
+# routed block is read with its SPEF; STAGE=6_cts, 7_1_grt or 7_route
+# reads that stage with the flow's estimated parasitics instead.
+STAGE ?= 8_final
+clock-report:
+	tclsh scripts/clock_report/clock_report.tcl $(STAGE)
+
+clock-report-bad:
+	tclsh scripts/clock_report/clock_report.tcl -bad

@@ -1,0 +1,314 @@
+# ------------------------------------------------------------------
+# clock_report_corner.tcl   Clock arrivals by sink group at one corner
+# ------------------------------------------------------------------
+
+source flow/common.tcl
+
+set corner      $::env(CLOCK_REPORT_CORNER)
+set stage       $::env(CLOCK_REPORT_STAGE)
+set database    $::env(CLOCK_REPORT_DB)
+set spef        $::env(CLOCK_REPORT_SPEF)
+set groups_file $::env(CLOCK_REPORT_GROUPS)
+set result      $::env(CLOCK_REPORT_RESULT)
+set unplace     [expr {[info exists ::env(CLOCK_REPORT_UNPLACE)] ? $::env(CLOCK_REPORT_UNPLACE) : ""}]
+
+# every fault is printed before the session stops
+proc fail_all {faults} {
+    if {![llength $faults]} return
+    foreach fault [lrange $faults 0 19] { puts "FAIL: $fault" }
+    if {[llength $faults] > 20} { puts "FAIL: [expr {[llength $faults] - 20}] more faults" }
+    exit 1
+}
+
+# names as the netlist spells them, without the database's escapes
+proc plain {name} { return [string map {\\ {}} $name] }
+
+read_libraries [list $corner]
+read_db $database
+
+# ------------------------------------------------------------------
+# Sink groups
+# ------------------------------------------------------------------
+
+set groups {}
+set channel [open $groups_file r]
+foreach line [split [read $channel] \n] {
+    if {[string trim $line] eq ""} continue
+    dict set groups [lindex $line 0] [lrange $line 1 end]
+}
+close $channel
+
+# SRAM clock pins and register clock pins, clock gates aside
+set sinks {}
+foreach inst [[block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master getName] eq $macro_master} {
+        dict set sinks [$inst getName] [list $inst clk]
+    } elseif {[$master isSequential] && ![clock_gate $inst] && [$inst findITerm CLK] ne "NULL"} {
+        dict set sinks [$inst getName] [list $inst CLK]
+    }
+}
+if {![dict size $sinks]} { fail "no register in $database" }
+
+proc matching_groups {name} {
+    set matched {}
+    dict for {group patterns} $::groups {
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} { lappend matched $group; break }
+        }
+    }
+    return $matched
+}
+
+set faults {}
+set members {}
+set ungrouped {}
+dict for {group patterns} $groups { dict set members $group {} }
+dict for {name item} $sinks {
+    set matched [matching_groups $name]
+    if {![llength $matched]} {
+        lappend ungrouped $name
+    } elseif {[llength $matched] > 1} {
+        lappend faults "[plain $name] is in groups [join $matched { and }]"
+    } else {
+        dict lappend members [lindex $matched 0] $name
+    }
+}
+if {[llength $ungrouped]} {
+    lappend faults "[llength $ungrouped] registers match no group, the first [plain [lindex $ungrouped 0]]"
+}
+dict for {group names} $members {
+    if {![llength $names]} { lappend faults "group $group matches no register" }
+}
+fail_all $faults
+
+# A bad input unplaces the first register of a group, in memory only.
+if {$unplace ne ""} {
+    if {![dict exists $members $unplace]} { fail "no group $unplace to unplace a register of" }
+    [lindex [dict get $sinks [lindex [dict get $members $unplace] 0]] 0] setPlacementStatus UNPLACED
+}
+
+set unplaced {}
+dict for {name item} $sinks {
+    if {![[lindex $item 0] isPlaced]} { lappend unplaced $name }
+}
+if {[llength $unplaced]} {
+    fail "unplaced registers: [llength $unplaced], the first [plain [lindex $unplaced 0]]"
+}
+
+# ------------------------------------------------------------------
+# Clock network
+# ------------------------------------------------------------------
+
+# From each clock port through buffers and gates, marking the sinks
+# that sit behind a clock gate
+set gated {}
+set gates {}
+set seen {}
+set queue {}
+foreach port {core_clk cfg_clk} {
+    set bterm [[block] findBTerm $port]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} { fail "no clock port $port in $database" }
+    lappend queue [list [$bterm getNet] 0]
+}
+while {[llength $queue]} {
+    set queue [lassign $queue item]
+    lassign $item net behind_gate
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set name [$inst getName]
+        set pin [[$iterm getMTerm] getName]
+        if {[clock_gate $inst]} {
+            if {$pin ne "CLK"} continue
+            dict set gates $name $inst
+            set next 1
+        } elseif {[dict exists $sinks $name]} {
+            if {$pin eq [lindex [dict get $sinks $name] 1]} { dict set gated $name $behind_gate }
+            continue
+        } elseif {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
+            continue
+        } else {
+            set next $behind_gate
+        }
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend queue [list [$output getNet] $next]
+            }
+        }
+    }
+}
+
+# ------------------------------------------------------------------
+# Parasitics and constraints
+# ------------------------------------------------------------------
+
+# The SDC finds the register nearest the mean arrival, so parasitics
+# must be in place before it is read, as in the flow's stages.
+switch $stage {
+    8_final {
+        read_spef $spef
+        set ::clock_tree_built 1
+        read_constraints constraints/lpm_func.sdc 0
+    }
+    default {
+        set estimate [expr {$stage eq "6_cts" ? "-placement" : "-global_routing"}]
+        source $tech_dir/set_rc.tcl
+        set_wire_rc -clock -layer M5
+        estimate_parasitics $estimate
+        set ::clock_tree_built 1
+        read_constraints
+        estimate_parasitics $estimate
+    }
+}
+
+# ------------------------------------------------------------------
+# Arrivals
+# ------------------------------------------------------------------
+
+proc pin_arrival {pin_name} {
+    set pin [get_pins -quiet $pin_name]
+    if {![llength $pin]} { error "no pin $pin_name" }
+    set clocks [get_property $pin clocks]
+    set arrival [get_property $pin arrival_min_rise]
+    if {[llength $clocks] != 1} { error "$pin_name has clocks '[get_full_name $clocks]'" }
+    if {![string is double -strict $arrival] || abs($arrival) > 1e6} { error "$pin_name has arrival '$arrival'" }
+    return [list [get_full_name $clocks] $arrival]
+}
+
+set faults {}
+set arrivals {}
+dict for {name item} $sinks {
+    if {[catch {pin_arrival $name/[lindex $item 1]} arrival]} {
+        lappend faults $arrival
+    } else {
+        dict set arrivals $name $arrival
+    }
+}
+fail_all $faults
+
+proc statistics {values} {
+    set sum [tcl::mathop::+ {*}$values]
+    return [list [llength $values] [tcl::mathfunc::min {*}$values] [expr {$sum / [llength $values]}] \
+        [tcl::mathfunc::max {*}$values]]
+}
+
+# ------------------------------------------------------------------
+# Clock gates
+# ------------------------------------------------------------------
+
+# each gate also counts in the first group its name matches
+set lines {}
+set gate_arrivals {}
+set group_gates {}
+dict for {name inst} $gates {
+    set pair {}
+    foreach pin {CLK GCLK} side {input output} {
+        if {[catch {pin_arrival $name/$pin} arrival]} { fail "clock gate $arrival" }
+        lassign $arrival clock value
+        dict lappend gate_arrivals "$clock $side" $value
+        lappend pair $value
+    }
+    set matched [matching_groups $name]
+    if {[llength $matched]} { dict lappend group_gates "[lindex $matched 0] $clock" $pair }
+}
+dict for {key values} $gate_arrivals {
+    lappend lines [list gate {*}$key {*}[statistics $values]]
+}
+
+# ------------------------------------------------------------------
+# Groups and clocks
+# ------------------------------------------------------------------
+
+set gated_count {}
+dict for {group names} $members {
+    set by_clock {}
+    foreach name $names {
+        lassign [dict get $arrivals $name] clock arrival
+        dict lappend by_clock $clock $arrival
+        if {![dict exists $gated $name]} { lappend faults "[plain $name] is reached from no clock port" }
+        dict incr gated_count "$group $clock" [expr {[dict exists $gated $name] ? [dict get $gated $name] : 0}]
+    }
+    dict for {clock values} $by_clock {
+        set gate_figures {0 - -}
+        if {[dict exists $group_gates "$group $clock"]} {
+            set pairs [dict get $group_gates "$group $clock"]
+            set gate_figures [list [llength $pairs] [lindex [statistics [lmap pair $pairs { lindex $pair 0 }]] 2] \
+                [lindex [statistics [lmap pair $pairs { lindex $pair 1 }]] 2]]
+        }
+        lappend lines [list group $group $clock {*}[statistics $values] [dict get $gated_count "$group $clock"] \
+            {*}$gate_figures]
+    }
+}
+fail_all $faults
+
+# registers alone, as mean_arrivals counts them
+set register_arrivals {}
+dict for {name item} $sinks {
+    if {[lindex $item 1] ne "CLK"} continue
+    lassign [dict get $arrivals $name] clock arrival
+    dict lappend register_arrivals $clock $arrival
+}
+set means [mean_arrivals]
+foreach clock {core_clk cfg_clk} {
+    if {![dict exists $register_arrivals $clock]} { fail "no register on $clock" }
+    set values [dict get $register_arrivals $clock]
+    lassign [statistics $values] count minimum mean maximum
+    if {abs($mean - [dict get $means $clock]) > 0.01} {
+        fail "$clock mean $mean differs from mean_arrivals' [dict get $means $clock]"
+    }
+    lappend lines [list clock $clock $count $minimum $mean $maximum]
+}
+
+# ------------------------------------------------------------------
+# Port registers
+# ------------------------------------------------------------------
+
+set offsets {}
+foreach inst [port_registers] {
+    set name [$inst getName]
+    if {![dict exists $arrivals $name]} { fail "port register [plain $name] is not a register sink" }
+    lassign [dict get $arrivals $name] clock arrival
+    dict lappend offsets $clock [list [expr {$arrival - [dict get $means $clock]}] [plain $name]]
+}
+foreach clock {core_clk cfg_clk} {
+    if {![dict exists $offsets $clock]} { fail "no port register on $clock" }
+    set sorted [lsort -real -index 0 [dict get $offsets $clock]]
+    # the flow's repair limit and the specification's
+    set beyond_40 0
+    set beyond_50 0
+    foreach item $sorted {
+        if {abs([lindex $item 0]) > 40.0} { incr beyond_40 }
+        if {abs([lindex $item 0]) > 50.0} { incr beyond_50 }
+    }
+    lappend lines [list port $clock [llength $sorted] {*}[lindex $sorted 0] {*}[lindex $sorted end] \
+        $beyond_40 $beyond_50]
+}
+
+# ------------------------------------------------------------------
+# Cells
+# ------------------------------------------------------------------
+
+set counts {clock_buffers 0 clock_loads 0 clock_gates 0 hold_buffers 0 balance_buffers 0 port_skew_buffers 0 cells 0}
+foreach inst [[block] getInsts] {
+    set master [$inst getMaster]
+    set name [$inst getName]
+    if {[$master isBlock]} continue
+    if {[regexp {^(TAPCELL|FILL|DECAP)} [$master getName]]} continue
+    dict incr counts cells
+    if {[string match clkbuf* $name]} { dict incr counts clock_buffers }
+    if {[string match clkload* $name]} { dict incr counts clock_loads }
+    if {[clock_gate $inst]} { dict incr counts clock_gates }
+    if {[string match hold* $name]} { dict incr counts hold_buffers }
+    if {[string match cfg_clk_balance_* $name]} { dict incr counts balance_buffers }
+    if {[string match port_skew_* $name]} { dict incr counts port_skew_buffers }
+}
+dict for {kind count} $counts { lappend lines [list cells $kind $count] }
+
+set channel [open $result.tmp w]
+puts $channel [join $lines \n]
+close $channel
+file rename -force $result.tmp $result
+puts "clock report: $corner written to $result"
