@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# clock_report.tcl   Clock arrivals by sink group at SS, TT and FF
+# clock_report.tcl   Clock latency by sink group at SS, TT and FF
 # ------------------------------------------------------------------
 #
 # tclsh scripts/clock_report/clock_report.tcl [STAGE]   the report, of 8_final unless a stage is given
@@ -11,6 +11,17 @@ set out_dir   [expr {[info exists env(OUT_DIR)] ? $env(OUT_DIR) : "build/flow"}]
 set tech_dir  [expr {[info exists env(TECH_DIR)] ? $env(TECH_DIR) : "build/tech"}]
 set flow_home [expr {[info exists env(FLOW_HOME)] ? $env(FLOW_HOME) : "/opt/orfs/flow"}]
 set script_start [clock seconds]
+
+# ------------------------------------------------------------------
+# Limits
+# ------------------------------------------------------------------
+
+# Port registers against the mean of their clock, ps: the flow's repair
+# limit and the specification's. The report's clock mean must equal the
+# SDC measure's within the tolerance.
+set repair_limit   40.0
+set port_limit     50.0
+set mean_tolerance 0.1
 
 # ------------------------------------------------------------------
 # Sink groups
@@ -52,7 +63,6 @@ set group_table {
 set stages          {8_final 6_cts 7_1_grt 7_route}
 set corners         {SS TT FF}
 set clocks          {core_clk cfg_clk}
-set port_limit      50.0
 set session_limit   3
 set session_timeout 3600
 set corner_script   scripts/clock_report/clock_report_corner.tcl
@@ -182,9 +192,10 @@ proc parse_result {file groups} {
 
 # Runs one openroad session a corner. Changes come from a bad input:
 # database, spef, corners, add (group lines), drop (groups), unplace,
-# and result (lines added to each session's result file).
+# count_gates and result (lines added to each session's result file).
 proc run_report {stage work {changes {}}} {
     global out_dir tech_dir flow_home stages corners group_table session_limit session_timeout corner_script
+    global repair_limit port_limit mean_tolerance
     if {$stage ni $stages} { error "stage $stage is not one of [join $stages {, }]" }
 
     set database $out_dir/$stage.odb
@@ -226,8 +237,11 @@ proc run_report {stage work {changes {}}} {
 
     set settings [list TECH_DIR=$tech_dir OUT_DIR=$out_dir FLOW_HOME=$flow_home FLOW_THREADS=1 \
         CLOCK_REPORT_STAGE=$stage CLOCK_REPORT_DB=$database CLOCK_REPORT_SPEF=$spef \
-        CLOCK_REPORT_GROUPS=$groups_file]
-    if {[dict exists $changes unplace]} { lappend settings CLOCK_REPORT_UNPLACE=[dict get $changes unplace] }
+        CLOCK_REPORT_GROUPS=$groups_file CLOCK_REPORT_REPAIR_LIMIT=$repair_limit \
+        CLOCK_REPORT_PORT_LIMIT=$port_limit CLOCK_REPORT_MEAN_TOLERANCE=$mean_tolerance]
+    foreach {key name} {unplace UNPLACE count_gates COUNT_GATES} {
+        if {[dict exists $changes $key]} { lappend settings CLOCK_REPORT_$name=[dict get $changes $key] }
+    }
     set jobs {}
     foreach corner $run_corners {
         lappend jobs $corner $work/$corner.log [concat env {*}$settings CLOCK_REPORT_CORNER=$corner \
@@ -275,12 +289,14 @@ proc run_report {stage work {changes {}}} {
 
 proc offset_text {value} { return [format %+.1f $value] }
 proc number_text {value} { return [expr {$value eq "-" ? "-" : [format %.1f $value]}] }
+proc limit_text {value} { return [format %.0f $value] }
 
 proc corner_table {stage corner groups parsed source} {
-    global clocks port_limit
-    set lines [list "Clock arrival of $stage at $corner ($source), earliest rising arrival at the clock pins, ps." ""]
+    global clocks repair_limit port_limit
+    set lines [list "Clock latency of $stage at $corner ($source), midway between early and late at the\
+        active edge, ps." ""]
 
-    lappend lines "Sink groups against the register mean of their clock, with the mean arrival at the input\
+    lappend lines "Sink groups against the register mean of their clock, with the mean latency at the input\
         and output of the clock gates whose names match the group." ""
     lappend lines [format "%-16s %-9s %6s %6s %8s %8s %8s %8s %8s %6s %8s %8s" group clock sinks gated min mean max \
         max-min offset gates "gate in" "gate out"]
@@ -302,7 +318,7 @@ proc corner_table {stage corner groups parsed source} {
             [expr {$maximum - $minimum}]]
     }
 
-    lappend lines "" "Clock gates, arrival at their clock input and gated output." ""
+    lappend lines "" "Clock gates, latency at their clock input and gated output." ""
     lappend lines [format "%-9s %-7s %6s %8s %8s %8s" clock pin gates min mean max]
     foreach clock $clocks {
         if {![dict exists $parsed gate $clock]} {
@@ -315,11 +331,12 @@ proc corner_table {stage corner groups parsed source} {
         }
     }
 
-    lappend lines "" "Port registers against the register mean of their clock, limit [format %.0f $port_limit] ps." ""
-    lappend lines [format "%-9s %9s %9s %9s %10s %10s" clock registers "over 40" "over 50" earliest latest]
+    lappend lines "" "Port registers against the register mean of their clock, limit [limit_text $port_limit] ps." ""
+    lappend lines [format "%-9s %9s %9s %9s %10s %10s" clock registers "over [limit_text $repair_limit]" \
+        "over [limit_text $port_limit]" earliest latest]
     foreach clock $clocks {
-        lassign [dict get $parsed port $clock] count early early_name late late_name over_40 over_50
-        lappend lines [format "%-9s %9d %9d %9d %10s %10s" $clock $count $over_40 $over_50 \
+        lassign [dict get $parsed port $clock] count early early_name late late_name over_repair over_port
+        lappend lines [format "%-9s %9d %9d %9d %10s %10s" $clock $count $over_repair $over_port \
             [offset_text $early] [offset_text $late]]
     }
     lappend lines ""
@@ -345,9 +362,10 @@ proc corner_table {stage corner groups parsed source} {
 }
 
 proc summary_table {stage groups results source seconds} {
-    global clocks port_limit
+    global clocks repair_limit port_limit
     set run_corners [dict keys $results]
-    set lines [list "Clock report of $stage ($source) at [join $run_corners {, }], earliest rising arrival, ps." ""]
+    set lines [list "Clock report of $stage ($source) at [join $run_corners {, }], latency midway between early\
+        and late, ps." ""]
 
     lappend lines "Registers by clock, SRAMs and clock gates excluded." ""
     lappend lines [format "%-9s %-6s %9s %8s %8s %8s %8s %10s %10s" clock corner registers min mean max skew \
@@ -366,13 +384,13 @@ proc summary_table {stage groups results source seconds} {
         }
     }
 
-    lappend lines "" "Port registers against the register mean of their clock, limit [format %.0f $port_limit] ps." ""
-    lappend lines [format "%-9s %-6s %9s %9s %9s %9s  %s" clock corner "over 40" "over 50" latest earliest \
-        "earliest register"]
+    lappend lines "" "Port registers against the register mean of their clock, limit [limit_text $port_limit] ps." ""
+    lappend lines [format "%-9s %-6s %9s %9s %9s %9s  %s" clock corner "over [limit_text $repair_limit]" \
+        "over [limit_text $port_limit]" latest earliest "earliest register"]
     foreach clock $clocks {
         foreach corner $run_corners {
-            lassign [dict get $results $corner port $clock] count early early_name late late_name over_40 over_50
-            lappend lines [format "%-9s %-6s %9d %9d %9s %9s  %s" $clock $corner $over_40 $over_50 \
+            lassign [dict get $results $corner port $clock] count early early_name late late_name over_repair over_port
+            lappend lines [format "%-9s %-6s %9d %9d %9s %9s  %s" $clock $corner $over_repair $over_port \
                 [offset_text $late] [offset_text $early] $early_name]
         }
     }
@@ -439,8 +457,9 @@ if {$argv ne "-bad"} {
 
 # Each case holds '# expect TEXT' and lines of 'key value': stage,
 # corners, database, spef, add (a group line), drop (a group), unplace
-# (a group whose first register is unplaced in memory) and result (a
-# line added to the result files).
+# (a group whose first register is unplaced in memory), count_gates (a
+# clock whose gate inputs are counted in its mean) and result (a line
+# added to the result files).
 set cases [lsort [glob -nocomplain tests/cases/clock_report_*.txt]]
 if {![llength $cases]} { stop "no bad inputs in tests/cases" }
 set failed 0
@@ -452,7 +471,7 @@ foreach case $cases {
     foreach line [split [read_text $case] \n] {
         if {[regexp {^# expect (.+)$} $line -> expected] || [regexp {^\s*(#.*)?$} $line]} continue
         if {[regexp {^stage\s+(\S+)$} $line -> stage]} continue
-        if {[regexp {^(database|spef|corners|unplace)\s+(.+)$} $line -> key value]} {
+        if {[regexp {^(database|spef|corners|unplace|count_gates)\s+(.+)$} $line -> key value]} {
             dict set changes $key [string trim $value]
         } elseif {[regexp {^(add|drop|result)\s+(.+)$} $line -> key value]} {
             dict lappend changes $key [string trim $value]

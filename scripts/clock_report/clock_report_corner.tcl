@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# clock_report_corner.tcl   Clock arrivals by sink group at one corner
+# clock_report_corner.tcl   Clock latency by sink group at one corner
 # ------------------------------------------------------------------
 
 source flow/common.tcl
@@ -11,6 +11,11 @@ set spef        $::env(CLOCK_REPORT_SPEF)
 set groups_file $::env(CLOCK_REPORT_GROUPS)
 set result      $::env(CLOCK_REPORT_RESULT)
 set unplace     [expr {[info exists ::env(CLOCK_REPORT_UNPLACE)] ? $::env(CLOCK_REPORT_UNPLACE) : ""}]
+set count_gates [expr {[info exists ::env(CLOCK_REPORT_COUNT_GATES)] ? $::env(CLOCK_REPORT_COUNT_GATES) : ""}]
+
+set repair_limit   $::env(CLOCK_REPORT_REPAIR_LIMIT)
+set port_limit     $::env(CLOCK_REPORT_PORT_LIMIT)
+set mean_tolerance $::env(CLOCK_REPORT_MEAN_TOLERANCE)
 
 # every fault is printed before the session stops
 proc fail_all {faults} {
@@ -165,26 +170,41 @@ switch $stage {
 }
 
 # ------------------------------------------------------------------
-# Arrivals
+# Latencies
 # ------------------------------------------------------------------
 
-proc pin_arrival {pin_name} {
+# Every figure is the SDC's own measure, the latency midway between early
+# and late at this session's corner, in ps. Its clock means leave the SRAMs
+# and clock gates out.
+set measured {}
+foreach clock {core_clk cfg_clk} {
+    lassign [::clock_arrival::measure $clock] name pins means
+    if {![dict exists $means $corner]} { fail "no propagated latency of $clock at $corner" }
+    dict set measured $clock [list [dict size $pins] [sta::time_sta_ui [dict get $means $corner]]]
+}
+
+# A clock gate's pins have no active edge of their own, so the gates are
+# measured on the rising edge they pass on.
+proc latency {pin_name {edge ""}} {
     set pin [get_pins -quiet $pin_name]
-    if {![llength $pin]} { error "no pin $pin_name" }
-    set clocks [get_property $pin clocks]
-    set arrival [get_property $pin arrival_min_rise]
-    if {[llength $clocks] != 1} { error "$pin_name has clocks '[get_full_name $clocks]'" }
-    if {![string is double -strict $arrival] || abs($arrival) > 1e6} { error "$pin_name has arrival '$arrival'" }
-    return [list [get_full_name $clocks] $arrival]
+    if {[llength $pin] != 1} { error "no pin $pin_name" }
+    set vertex [lindex [$pin vertices] 0]
+    if {$edge eq ""} { set edge [::clock_arrival::active_edge $vertex] }
+    if {$edge eq ""} { error "$pin_name has no active clock edge" }
+    set found [::clock_arrival::at_vertex $vertex $edge]
+    if {[dict size $found] != 1} { error "$pin_name has clocks '[dict keys $found]'" }
+    lassign $found clock corners
+    if {![dict exists $corners $::corner]} { error "$pin_name has no latency at $::corner" }
+    return [list $clock [sta::time_sta_ui [dict get $corners $::corner]]]
 }
 
 set faults {}
-set arrivals {}
+set latencies {}
 dict for {name item} $sinks {
-    if {[catch {pin_arrival $name/[lindex $item 1]} arrival]} {
-        lappend faults $arrival
+    if {[catch {latency $name/[lindex $item 1]} found]} {
+        lappend faults $found
     } else {
-        dict set arrivals $name $arrival
+        dict set latencies $name $found
     }
 }
 fail_all $faults
@@ -201,20 +221,20 @@ proc statistics {values} {
 
 # each gate also counts in the first group its name matches
 set lines {}
-set gate_arrivals {}
+set gate_latencies {}
 set group_gates {}
 dict for {name inst} $gates {
     set pair {}
     foreach pin {CLK GCLK} side {input output} {
-        if {[catch {pin_arrival $name/$pin} arrival]} { fail "clock gate $arrival" }
-        lassign $arrival clock value
-        dict lappend gate_arrivals "$clock $side" $value
+        if {[catch {latency $name/$pin rise} found]} { fail "clock gate $found" }
+        lassign $found clock value
+        dict lappend gate_latencies "$clock $side" $value
         lappend pair $value
     }
     set matched [matching_groups $name]
     if {[llength $matched]} { dict lappend group_gates "[lindex $matched 0] $clock" $pair }
 }
-dict for {key values} $gate_arrivals {
+dict for {key values} $gate_latencies {
     lappend lines [list gate {*}$key {*}[statistics $values]]
 }
 
@@ -226,8 +246,8 @@ set gated_count {}
 dict for {group names} $members {
     set by_clock {}
     foreach name $names {
-        lassign [dict get $arrivals $name] clock arrival
-        dict lappend by_clock $clock $arrival
+        lassign [dict get $latencies $name] clock value
+        dict lappend by_clock $clock $value
         if {![dict exists $gated $name]} { lappend faults "[plain $name] is reached from no clock port" }
         dict incr gated_count "$group $clock" [expr {[dict exists $gated $name] ? [dict get $gated $name] : 0}]
     }
@@ -244,20 +264,29 @@ dict for {group names} $members {
 }
 fail_all $faults
 
-# registers alone, as mean_arrivals counts them
-set register_arrivals {}
+# registers alone, SRAMs left out as in the measure
+set register_latencies {}
 dict for {name item} $sinks {
     if {[lindex $item 1] ne "CLK"} continue
-    lassign [dict get $arrivals $name] clock arrival
-    dict lappend register_arrivals $clock $arrival
+    lassign [dict get $latencies $name] clock value
+    dict lappend register_latencies $clock $value
 }
-set means [mean_arrivals]
+
+# A bad input counts a clock's gate inputs as sinks, in this report only.
+if {$count_gates ne ""} {
+    if {![dict exists $gate_latencies "$count_gates input"]} { fail "no clock gate on $count_gates to count" }
+    dict lappend register_latencies $count_gates {*}[dict get $gate_latencies "$count_gates input"]
+}
+
+# The report's own sink set must give the measure's mean, since sign-off
+# judges port skew against that mean.
 foreach clock {core_clk cfg_clk} {
-    if {![dict exists $register_arrivals $clock]} { fail "no register on $clock" }
-    set values [dict get $register_arrivals $clock]
-    lassign [statistics $values] count minimum mean maximum
-    if {abs($mean - [dict get $means $clock]) > 0.01} {
-        fail "$clock mean $mean differs from mean_arrivals' [dict get $means $clock]"
+    if {![dict exists $register_latencies $clock]} { fail "no register on $clock" }
+    lassign [statistics [dict get $register_latencies $clock]] count minimum mean maximum
+    lassign [dict get $measured $clock] measured_count measured_mean
+    if {abs($mean - $measured_mean) > $mean_tolerance} {
+        fail [format "%s mean %.2f ps over %d sinks differs from the SDC measure's %.2f ps over %d registers\
+            by more than %.1f ps" $clock $mean $count $measured_mean $measured_count $mean_tolerance]
     }
     lappend lines [list clock $clock $count $minimum $mean $maximum]
 }
@@ -269,22 +298,21 @@ foreach clock {core_clk cfg_clk} {
 set offsets {}
 foreach inst [port_registers] {
     set name [$inst getName]
-    if {![dict exists $arrivals $name]} { fail "port register [plain $name] is not a register sink" }
-    lassign [dict get $arrivals $name] clock arrival
-    dict lappend offsets $clock [list [expr {$arrival - [dict get $means $clock]}] [plain $name]]
+    if {![dict exists $latencies $name]} { fail "port register [plain $name] is not a register sink" }
+    lassign [dict get $latencies $name] clock value
+    dict lappend offsets $clock [list [expr {$value - [lindex [dict get $measured $clock] 1]}] [plain $name]]
 }
 foreach clock {core_clk cfg_clk} {
     if {![dict exists $offsets $clock]} { fail "no port register on $clock" }
     set sorted [lsort -real -index 0 [dict get $offsets $clock]]
-    # the flow's repair limit and the specification's
-    set beyond_40 0
-    set beyond_50 0
+    set beyond_repair 0
+    set beyond_port 0
     foreach item $sorted {
-        if {abs([lindex $item 0]) > 40.0} { incr beyond_40 }
-        if {abs([lindex $item 0]) > 50.0} { incr beyond_50 }
+        if {abs([lindex $item 0]) > $repair_limit} { incr beyond_repair }
+        if {abs([lindex $item 0]) > $port_limit} { incr beyond_port }
     }
     lappend lines [list port $clock [llength $sorted] {*}[lindex $sorted 0] {*}[lindex $sorted end] \
-        $beyond_40 $beyond_50]
+        $beyond_repair $beyond_port]
 }
 
 # ------------------------------------------------------------------
