@@ -425,11 +425,13 @@ proc gate_sinks {gate} {
     return $sinks
 }
 
-# mean latency of a group of registers at each corner
-proc group_latency {insts clock} {
+# mean latency of a group of registers at each corner, from measured ones
+proc group_latency {insts latency} {
     set sums [dict create]
     foreach inst $insts {
-        dict for {corner time} [pin_latency [get_pins "[$inst getName]/CLK"] $clock] {
+        set key [get_full_name [get_pins "[$inst getName]/CLK"]]
+        if {![dict exists $latency $key]} { fail "no clock arrival at $key" }
+        dict for {corner time} [lindex [dict get $latency $key] 1] {
             set sum [expr {[dict exists $sums $corner] ? [dict get $sums $corner] : 0.0}]
             dict set sums $corner [expr {$sum + $time}]
         }
@@ -445,14 +447,20 @@ proc delay_early_gates {limit master file} {
     set micron [[block] getDbUnitsPerMicron]
     lassign [::clock_arrival::measure core_clk] name pins means
     if {![dict size $means]} { fail "no propagated arrival of core_clk" }
+    set latency [dict create]
+    dict for {pin corners} $pins { dict set latency [sta::get_full_name $pin] [list core_clk $corners] }
     set channel [open $file w]
     set added_all 0
     foreach gate [[block] getInsts] {
         if {![clock_gate $gate]} continue
         set sinks [gate_sinks $gate]
         if {![llength $sinks]} continue
-        set before [early_offset [group_latency $sinks core_clk] $means]
+        set group [group_latency $sinks $latency]
+        set before [early_offset $group $means]
         set offset $before
+        # every register of the group moves with the first one
+        set first [get_pins "[[lindex $sinks 0] getName]/CLK"]
+        set first_before [lindex [dict get $latency [get_full_name $first]] 1]
         set clock_pin [get_pins "[$gate getName]/CLK"]
         for {set added 0} {$offset < -$limit && $added < 6} {incr added} {
             lassign [$gate getLocation] x y
@@ -460,10 +468,16 @@ proc delay_early_gates {limit master file} {
                 -load_pins $clock_pin -buffer_name gate_skew_$added_all \
                 -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]]
             incr added_all
-            set offset [early_offset [group_latency $sinks core_clk] $means]
+            set first_after [pin_latency $first core_clk]
+            set moved [dict map {corner time} $group {
+                expr {$time + [dict get $first_after $corner] - [dict get $first_before $corner]}
+            }]
+            set offset [early_offset $moved $means]
         }
-        puts $channel [format "%-45s %4d registers %7.1f ps -> %7.1f ps  %d buffers" [$gate getName] \
-            [llength $sinks] $before $offset $added]
+        if {$added || $before < -$limit} {
+            puts $channel [format "%-45s %4d registers %7.1f ps -> %7.1f ps  %d buffers" [$gate getName] \
+                [llength $sinks] $before $offset $added]
+        }
     }
     close $channel
     puts "gates: $added_all clock buffers ahead of early clock gates"

@@ -74,9 +74,12 @@ proc insert_root_buffers {count master} {
     }
 }
 
+set_propagated_clock [all_clocks]
+delay_early_gates $cts(gate_skew_limit) $cts(skew_buffer) $report_dir/6_cts_gate_skew.txt
+detailed_placement
+
 set ::balance_buffers 0
 set balance_master [[ord::get_db] findMaster $cts(balance_buffer)]
-set_propagated_clock [all_clocks]
 set gap [arrival_gap]
 set balance_log [open $report_dir/6_cts_balance.txt w]
 puts $balance_log [format "buffers %3d  core_clk - cfg_clk at the exchange registers %7.1f ps" 0 $gap]

@@ -41,7 +41,10 @@ write_verilog $out_dir/8_final.v
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out_dir/8_final.spef
-read_spef $out_dir/8_final.spef
+# without -corner only the first corner gets the parasitics
+foreach corner {SS TT FF} {
+    read_spef -corner $corner $out_dir/8_final.spef
+}
 
 # read once the parasitics are in, so the port budgets count from the same
 # register as at sign-off

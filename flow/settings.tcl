@@ -96,6 +96,8 @@ set cts(balance_limit)     40
 # registers on port paths within 40 ps of the mean, against the 50 ps limit
 set cts(port_skew_limit)   40.0
 set cts(skew_buffer)       BUFx2_ASAP7_75t_L
+# gated groups within 20 ps of the mean, about one buffer's delay at SS
+set cts(gate_skew_limit)   20.0
 
 # ------------------------------------------------------------------
 # Routing
