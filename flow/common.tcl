@@ -204,6 +204,7 @@ proc report_placement {dir} {
         set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
         if {[regexp {_ASAP7_75t_(L|R|SL)$} $name -> vt]} { dict incr counts $vt }
         if {[string match SDF* $name]} { dict incr counts flop }
+        if {[string match *_SL $name]} { dict incr counts slvt }
     }
     set channel [open $dir/4_place_cells.txt w]
     puts $channel [format "cells            %8d" [dict get $counts total]]
@@ -253,7 +254,7 @@ proc report_clock_summary {file} {
 
 # cells by kind, taps and fill left out
 proc report_stage_cells {file} {
-    set counts {total 0 flop 0 clock 0 hold 0 tap 0 fill 0}
+    set counts {total 0 flop 0 clock 0 hold 0 slvt 0 tap 0 fill 0}
     set area 0.0
     foreach inst [[block] getInsts] {
         set master [$inst getMaster]
@@ -264,6 +265,7 @@ proc report_stage_cells {file} {
         dict incr counts total
         set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
         if {[string match SDF* $name]} { dict incr counts flop }
+        if {[string match *_SL $name]} { dict incr counts slvt }
         if {[string match clkbuf* [$inst getName]] || [string match clkload* [$inst getName]]} { dict incr counts clock }
         if {[string match hold* [$inst getName]]} { dict incr counts hold }
     }
@@ -273,6 +275,7 @@ proc report_stage_cells {file} {
     puts $channel [format "scan_flops       %8d" [dict get $counts flop]]
     puts $channel [format "clock_buffers    %8d" [dict get $counts clock]]
     puts $channel [format "hold_buffers     %8d" [dict get $counts hold]]
+    puts $channel [format "slvt_cells       %8d" [dict get $counts slvt]]
     puts $channel [format "taps             %8d" [dict get $counts tap]]
     puts $channel [format "fill             %8d" [dict get $counts fill]]
     close $channel

@@ -107,14 +107,23 @@ check_placement -verbose
 global_route -end_incremental -congestion_report_file $report_dir/7_2_eco_congestion.rpt
 
 # ------------------------------------------------------------------
-# Detailed route of the changed nets
+# Detailed route again
 # ------------------------------------------------------------------
 
-# The incremental global route gave new guides only to the nets of new and
-# resized cells and removed their wires. The router keeps every other wire,
-# since this session never extracted and the router's patches are intact.
+# Routing only the changed nets beside the kept wires left about 2,000
+# markers after each pass and stopped on pins without access (DRT-1231)
+# on untouched nets. So after any change every signal and clock wire is
+# removed, and the block is routed again from the incremental global route.
+set rerouted 0
 set markers 0
 if {$changed} {
+    foreach net [[block] getNets] {
+        if {[$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        incr rerouted
+    }
+    puts "eco: $rerouted nets to route"
     detailed_route -output_drc $report_dir/7_2_eco_drc.rpt -droute_end_iter $route(end_iteration) -verbose 1
     if {![design_is_routed]} { fail "design has unrouted nets" }
     set channel [open $report_dir/7_2_eco_drc.rpt r]
@@ -134,6 +143,7 @@ set channel [open $report_dir/7_2_eco_summary.txt w]
 puts $channel [format "port_buffers     %8d" $port_buffers]
 puts $channel [format "skew_buffers     %8d" $skew_buffers]
 puts $channel [format "changed_cells    %8d" $changed]
+puts $channel [format "rerouted_nets    %8d" $rerouted]
 puts $channel [format "router_markers   %8d" $markers]
 close $channel
 report_stage_cells $report_dir/7_2_eco_cells.txt
