@@ -477,10 +477,18 @@ level datapath (H, A, S, E, C payload and   a lookup or a maintenance access in 
 capture, ECC and compare registers)         level (per level and stage group)
 stash entries, carry register               their write enables (per level)
 hash matrix rows, register file fields      their write enables
+exchange ack, command start, rejected flag  req or ack of the exchange
+lookup, hit and corrected counters          their count events (one gate each)
+uncorrectable counter, ECC_LOCATION         an uncorrectable read at any level
+insert engine state and command context     STATUS.busy or a command start
+AXI slave channel and response state        a valid, a low ready, or a reset or
+                                            reset request of either domain
+AXI address and write data registers        their channel's handshake (one gate each)
+exchange address and direction              hand-over of an access
+AXI read data                               a read response
 request registers                           req_valid
 result registers                            merge-stage valid
-stage flags, reset registers, insert        ungated
-engine state, counters, AXI slave
+stage flags, reset registers                ungated
 SRAM clock pins                             ungated; ce_in idles the macro
 ==========================================  =========================================
 
@@ -488,6 +496,25 @@ Every enable is OR-ed with the domain's logic reset (section 6.2). The gates are
 kit's integrated clock-gate cell behind lpm_clock_gate, whose test enable is
 scan_en. Level gates are placed at each level's centroid near the top of the
 clock tree. SRAM clock pins hang on the ungated branch of their level.
+
+An enable must be true at every edge at which one of its registers can
+change, and false in a block with no lookup, no command and no AXI access.
+STATUS.busy is low only in the insert engine's idle state, where nothing but a
+command start changes the engine's registers. A channel of the slave is held
+only while its ready is low, and a response, a withdrawal or req is raised only
+while a channel is held and falls before the channel is released. The exchange
+flags of the register file change only while req or ack is high, and a command
+start falls at the edge after it rises, when ack is high.
+
+The reset registers of both domains stay ungated, because they must sample
+their reset port at every edge and give the logic reset that every enable
+includes.
+
+The AXI address and write data registers and the exchange's address and
+direction have no reset, and load their inputs at every cfg reset edge. req
+falls at the first of these edges, so the register file never performs an
+access with such values. s_axi_rdata is a port, so it keeps its own load
+condition through the reset.
 
 7.2 Scan
 --------

@@ -55,8 +55,7 @@ module lpm_axi (
     cfg_reset         <= cfg_reset_request;
   end
 
-  // The slave is not clock-gated, so scan_en has no load here.
-  assign unused_inputs = ^{scan_en, s_axi_awaddr[1:0], s_axi_araddr[1:0]};
+  assign unused_inputs = ^{s_axi_awaddr[1:0], s_axi_araddr[1:0]};
 
   // ----------------------------------------------------------------
   // Channel acceptance
@@ -77,6 +76,11 @@ module lpm_axi (
   logic       ar_held_next;
   logic [9:0] aw_word;
   logic [9:0] ar_word;
+  logic       slave_active;
+  logic       slave_clk;
+  logic       aw_clk;
+  logic       w_clk;
+  logic       ar_clk;
 
   // No channel is accepted at an edge that sees either reset, or the
   // request of either.
@@ -94,7 +98,21 @@ module lpm_axi (
   assign w_held_next  = w_accept | (w_held & ~write_done);
   assign ar_held_next = ar_accept | (ar_held & ~read_done);
 
-  always_ff @(posedge cfg_clk) begin
+  // A channel is held only while its ready is low. A response, a withdrawal
+  // and req are raised only while a channel is held, and each falls before
+  // the channel is released. The slave's state therefore moves only with a
+  // valid, a low ready or a reset.
+  assign slave_active = s_axi_awvalid | s_axi_wvalid | s_axi_arvalid
+                      | ~(s_axi_awready & s_axi_wready & s_axi_arready) | ~accepting;
+
+  lpm_clock_gate u_gate_slave (
+    .clk         (cfg_clk),
+    .enable      (slave_active | cfg_reset),
+    .test_enable (scan_en),
+    .gated_clk   (slave_clk)
+  );
+
+  always_ff @(posedge slave_clk) begin
     if (cfg_reset) begin
       aw_held <= 1'b0;
       w_held  <= 1'b0;
@@ -106,28 +124,48 @@ module lpm_axi (
     end
   end
 
-  always_ff @(posedge cfg_clk) begin
+  always_ff @(posedge slave_clk) begin
     s_axi_awready <= accepting & ~aw_held_next;
     s_axi_wready  <= accepting & ~w_held_next;
     s_axi_arready <= accepting & ~ar_held_next;
   end
 
-  always_ff @(posedge cfg_clk) begin
-    if (aw_accept)
-      aw_word <= s_axi_awaddr[11:2];
+  // channel registers
+  lpm_clock_gate u_gate_aw (
+    .clk         (cfg_clk),
+    .enable      (aw_accept | cfg_reset),
+    .test_enable (scan_en),
+    .gated_clk   (aw_clk)
+  );
+
+  always_ff @(posedge aw_clk) begin
+    aw_word <= s_axi_awaddr[11:2];
   end
 
-  // The write data register is the exchange's data, stable until wready rises.
-  always_ff @(posedge cfg_clk) begin
-    if (w_accept) begin
-      xfer_wdata <= s_axi_wdata;
-      xfer_wstrb <= s_axi_wstrb;
-    end
+  // The write data register is the exchange's data, stable until wready
+  // rises or the slave is reset. req falls at the reset edge, so the
+  // register file never takes what the reset loads.
+  lpm_clock_gate u_gate_w (
+    .clk         (cfg_clk),
+    .enable      (w_accept | cfg_reset),
+    .test_enable (scan_en),
+    .gated_clk   (w_clk)
+  );
+
+  always_ff @(posedge w_clk) begin
+    xfer_wdata <= s_axi_wdata;
+    xfer_wstrb <= s_axi_wstrb;
   end
 
-  always_ff @(posedge cfg_clk) begin
-    if (ar_accept)
-      ar_word <= s_axi_araddr[11:2];
+  lpm_clock_gate u_gate_ar (
+    .clk         (cfg_clk),
+    .enable      (ar_accept | cfg_reset),
+    .test_enable (scan_en),
+    .gated_clk   (ar_clk)
+  );
+
+  always_ff @(posedge ar_clk) begin
+    ar_word <= s_axi_araddr[11:2];
   end
 
   // ----------------------------------------------------------------
@@ -149,7 +187,7 @@ module lpm_axi (
   assign withdraw_write  = core_held & (aw_held_next | w_held_next) & ~write_performed;
   assign withdraw_read   = core_held & ar_held_next & ~read_performed;
 
-  always_ff @(posedge cfg_clk) begin
+  always_ff @(posedge slave_clk) begin
     if (cfg_reset) begin
       write_withdrawn <= 1'b0;
       read_withdrawn  <= 1'b0;
@@ -166,25 +204,31 @@ module lpm_axi (
   logic write_waiting;
   logic read_waiting;
   logic hand_over;
+  logic hand_over_clk;
 
   assign write_waiting = aw_held & w_held & ~s_axi_bvalid & ~write_withdrawn;
   assign read_waiting  = ar_held & ~s_axi_rvalid & ~read_withdrawn;
   assign hand_over     = ~xfer_req & ~xfer_ack & ~core_held & (write_waiting | read_waiting);
 
   // req falls on ack, and without ack when a core reset is seen
-  always_ff @(posedge cfg_clk) begin
+  always_ff @(posedge slave_clk) begin
     if (cfg_reset)
       xfer_req <= 1'b0;
     else
       xfer_req <= hand_over | (xfer_req & ~xfer_ack & ~core_held);
   end
 
+  lpm_clock_gate u_gate_hand_over (
+    .clk         (cfg_clk),
+    .enable      (hand_over | cfg_reset),
+    .test_enable (scan_en),
+    .gated_clk   (hand_over_clk)
+  );
+
   // write first
-  always_ff @(posedge cfg_clk) begin
-    if (hand_over) begin
-      xfer_write <= write_waiting;
-      xfer_addr  <= write_waiting ? {aw_word, 2'b00} : {ar_word, 2'b00};
-    end
+  always_ff @(posedge hand_over_clk) begin
+    xfer_write <= write_waiting;
+    xfer_addr  <= write_waiting ? {aw_word, 2'b00} : {ar_word, 2'b00};
   end
 
   // ----------------------------------------------------------------
@@ -195,6 +239,7 @@ module lpm_axi (
   logic answer_read;
   logic respond_write;
   logic respond_read;
+  logic rdata_clk;
 
   // a withdrawn access is answered once all its channels are in
   assign answer_write  = write_withdrawn & aw_held & w_held & ~s_axi_bvalid;
@@ -202,7 +247,7 @@ module lpm_axi (
   assign respond_write = answer_write | (exchange_done & xfer_write);
   assign respond_read  = answer_read | (exchange_done & ~xfer_write);
 
-  always_ff @(posedge cfg_clk) begin
+  always_ff @(posedge slave_clk) begin
     if (cfg_reset) begin
       s_axi_bvalid <= 1'b0;
       s_axi_bresp  <= RESP_OKAY;
@@ -214,7 +259,7 @@ module lpm_axi (
     end
   end
 
-  always_ff @(posedge cfg_clk) begin
+  always_ff @(posedge slave_clk) begin
     if (cfg_reset) begin
       s_axi_rvalid <= 1'b0;
       s_axi_rresp  <= RESP_OKAY;
@@ -226,7 +271,15 @@ module lpm_axi (
     end
   end
 
-  always_ff @(posedge cfg_clk) begin
+  // rdata is a port, so it keeps its load condition through the reset
+  lpm_clock_gate u_gate_rdata (
+    .clk         (cfg_clk),
+    .enable      (respond_read | cfg_reset),
+    .test_enable (scan_en),
+    .gated_clk   (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk) begin
     if (respond_read)
       s_axi_rdata <= answer_read ? '0 : xfer_rdata;
   end

@@ -594,7 +594,18 @@ module lpm_insert #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // eng_busy is low exactly in ST_IDLE, where nothing but cmd_start moves
+  // the registers of the engine, so they are clocked on busy or a start.
+  logic engine_clk;
+
+  lpm_clock_gate u_gate_engine (
+    .clk         (clk),
+    .enable      (eng_busy | cmd_start | core_reset),
+    .test_enable (scan_en),
+    .gated_clk   (engine_clk)
+  );
+
+  always_ff @(posedge engine_clk) begin
     if (core_reset) begin
       state       <= ST_PENDING;
       eng_busy    <= 1'b1;
@@ -634,7 +645,7 @@ module lpm_insert #(
 
   // A running clear or command overrides whatever is left here, so
   // these registers carry no reset.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge engine_clk) begin
     if (clear_start) begin
       clear_count   <= 8'd1;
       clear_command <= state != ST_PENDING;
@@ -757,7 +768,7 @@ module lpm_insert #(
   logic pend_clk;
   logic pend_entry_load;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge engine_clk) begin
     if (pend_from_grant) begin
       pend_stash_write      <= 1'b0;
       pend_stash_invalidate <= rq_stash_invalidate;

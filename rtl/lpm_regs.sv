@@ -122,9 +122,20 @@ module lpm_regs #(
   assign write_low    = write_access & low_select;
   assign write_hash   = write_access & hash_select;
 
+  // The exchange flags, cmd_start and rejected change only while req or ack
+  // is high. cmd_start falls at the edge after it rises, when ack is high.
+  logic exchange_clk;
+
+  lpm_clock_gate u_gate_exchange (
+    .clk         (core_clk),
+    .enable      (xfer_req | xfer_ack | core_reset),
+    .test_enable (scan_en),
+    .gated_clk   (exchange_clk)
+  );
+
   // An ack already raised is held through the reset request, so that the
   // slave takes the access as performed.
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge exchange_clk) begin
     if (core_reset)
       xfer_ack <= 1'b0;
     else
@@ -207,11 +218,11 @@ module lpm_regs #(
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge exchange_clk) begin
     cmd_start <= cmd_launch;
   end
 
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge exchange_clk) begin
     if (core_reset | cmd_launch)
       rejected <= 1'b0;
     else if (cmd_reject)
@@ -353,6 +364,9 @@ module lpm_regs #(
   logic [31:0] uncorrectable_count;
   logic [2:0]  corrected_levels;
   logic [2:0]  uncorrectable_levels;
+  logic        lookup_clk;
+  logic        hit_clk;
+  logic        corrected_clk;
 
   // one count per level and read
   always_comb begin
@@ -364,22 +378,50 @@ module lpm_regs #(
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (core_reset) begin
-      lookup_count        <= '0;
-      hit_count           <= '0;
-      corrected_count     <= '0;
-      uncorrectable_count <= '0;
-    end else begin
-      lookup_count        <= lookup_count + 32'(ev_lookup);
-      hit_count           <= hit_count + 32'(ev_hit);
-      corrected_count     <= corrected_count + 32'(corrected_levels);
-      uncorrectable_count <= uncorrectable_count + 32'(uncorrectable_levels);
-    end
+  lpm_clock_gate u_gate_lookup (
+    .clk         (core_clk),
+    .enable      (ev_lookup | core_reset),
+    .test_enable (scan_en),
+    .gated_clk   (lookup_clk)
+  );
+
+  always_ff @(posedge lookup_clk) begin
+    if (core_reset)
+      lookup_count <= '0;
+    else
+      lookup_count <= lookup_count + 32'd1;
+  end
+
+  lpm_clock_gate u_gate_hit (
+    .clk         (core_clk),
+    .enable      (ev_hit | core_reset),
+    .test_enable (scan_en),
+    .gated_clk   (hit_clk)
+  );
+
+  always_ff @(posedge hit_clk) begin
+    if (core_reset)
+      hit_count <= '0;
+    else
+      hit_count <= hit_count + 32'd1;
+  end
+
+  lpm_clock_gate u_gate_corrected (
+    .clk         (core_clk),
+    .enable      ((|ev_corrected) | core_reset),
+    .test_enable (scan_en),
+    .gated_clk   (corrected_clk)
+  );
+
+  always_ff @(posedge corrected_clk) begin
+    if (core_reset)
+      corrected_count <= '0;
+    else
+      corrected_count <= corrected_count + 32'(corrected_levels);
   end
 
   // ----------------------------------------------------------------
-  // ECC_LOCATION
+  // ECC_UNCORRECTABLE_COUNT and ECC_LOCATION
   // ----------------------------------------------------------------
 
   logic        location_valid;
@@ -405,11 +447,13 @@ module lpm_regs #(
 
   always_ff @(posedge location_clk) begin
     if (core_reset) begin
-      location_valid <= 1'b0;
-      location       <= '0;
+      uncorrectable_count <= '0;
+      location_valid      <= 1'b0;
+      location            <= '0;
     end else begin
-      location_valid <= 1'b1;
-      location       <= location_next;
+      uncorrectable_count <= uncorrectable_count + 32'(uncorrectable_levels);
+      location_valid      <= 1'b1;
+      location            <= location_next;
     end
   end
 
