@@ -554,9 +554,13 @@ of 2.16 um (eight rows). When the channels of section 8.2 need more width than
 provided the aspect stays within 1.4 +- 0.02. The die adds a 4.32 um margin on
 each side.
 
-The RTL is frozen at commit a8b2e8b (STASH_DEPTH 16), and the outline with it.
-The table below gives the frozen outline, computed from the synthesis of that
-RTL by ``make flow`` at commit df068f7. The floorplan script takes the core
+The RTL was frozen at commit a8b2e8b (STASH_DEPTH 16), and the outline with
+it. The freeze was lifted once, for the clock enables of section 7.1, whose
+reason is the failing idle-power script (run 18). The RTL is frozen again at
+commit b467e36 with the same outline, whose synthesis gives 37,029 cells and
+17,131.9 um2 with the macros, so the starting utilization stays at 53.0%. The
+table below gives the frozen outline, computed from the synthesis of the
+first frozen RTL by ``make flow`` at commit df068f7. The floorplan script takes the core
 width and height as fixed values from then on. die_area_um2 = 35578 is the
 figure of the first complete sign-off run (run 16 of the runs table).
 
@@ -604,10 +608,20 @@ edge on M5, with the clocks and resets at the centre.
 8.4 Clock Tree
 --------------
 
-The core_clk root is at the south centre. Level clock gates are placed at each
-level's centroid near the top of the tree, and SRAM clock pins hang on the
-ungated branch of their level. The two clocks are balanced at the registers
-where they cross, because those paths are timed as synchronous.
+The core_clk root is at the south centre. The tree is built on M4 to M7 from
+BUFx4, BUFx8 and BUFx12 (LVT) in clusters of at most 20 sinks within 50 um,
+without dummy loads, since those only burn clock power to balance branches.
+SRAM clock pins hang on the ungated part of the tree.
+
+The tree builder balances each clock gate's subtree on its own, so a whole
+gated group can land well ahead of the clock's mean (up to 64 ps at SS on the
+tree of run 20). After the tree, each gate whose registers are more than 20 ps
+ahead of the mean at any corner gets buffers ahead of its clock pin, one
+buffer's delay at SS being about 22 ps. The registers on port paths are then
+held within 40 ps of the mean at every corner, against the 50 ps limit, with
+the same latency measure as the port budgets (midway between early and late,
+each corner against its own mean). The two clocks are balanced at the
+registers where they cross, because those paths are timed as synchronous.
 
 8.5 Power Grid
 --------------
