@@ -448,10 +448,14 @@ proc group_latency {insts latency} {
 # its group back within the limit given.
 proc delay_early_gates {limit master file} {
     set micron [[block] getDbUnitsPerMicron]
-    lassign [::clock_arrival::measure core_clk] name pins means
-    if {![dict size $means]} { fail "no propagated arrival of core_clk" }
     set latency [dict create]
-    dict for {pin corners} $pins { dict set latency [sta::get_full_name $pin] [list core_clk $corners] }
+    set means [dict create]
+    foreach clock {core_clk cfg_clk} {
+        lassign [::clock_arrival::measure $clock] name pins clock_means
+        if {![dict size $clock_means]} { fail "no propagated arrival of $clock" }
+        dict set means $clock $clock_means
+        dict for {pin corners} $pins { dict set latency [sta::get_full_name $pin] [list $clock $corners] }
+    }
     set channel [open $file w]
     set added_all 0
     foreach gate [[block] getInsts] {
@@ -459,11 +463,11 @@ proc delay_early_gates {limit master file} {
         set sinks [gate_sinks $gate]
         if {![llength $sinks]} continue
         set group [group_latency $sinks $latency]
-        set before [early_offset $group $means]
-        set offset $before
         # every register of the group moves with the first one
         set first [get_pins "[[lindex $sinks 0] getName]/CLK"]
-        set first_before [lindex [dict get $latency [get_full_name $first]] 1]
+        lassign [dict get $latency [get_full_name $first]] clock first_before
+        set before [early_offset $group [dict get $means $clock]]
+        set offset $before
         set clock_pin [get_pins "[$gate getName]/CLK"]
         for {set added 0} {$offset < -$limit && $added < 6} {incr added} {
             lassign [$gate getLocation] x y
@@ -471,15 +475,15 @@ proc delay_early_gates {limit master file} {
                 -load_pins $clock_pin -buffer_name gate_skew_$added_all \
                 -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]]
             incr added_all
-            set first_after [pin_latency $first core_clk]
+            set first_after [pin_latency $first $clock]
             set moved [dict map {corner time} $group {
                 expr {$time + [dict get $first_after $corner] - [dict get $first_before $corner]}
             }]
-            set offset [early_offset $moved $means]
+            set offset [early_offset $moved [dict get $means $clock]]
         }
         if {$added || $before < -$limit} {
-            puts $channel [format "%-45s %4d registers %7.1f ps -> %7.1f ps  %d buffers" [$gate getName] \
-                [llength $sinks] $before $offset $added]
+            puts $channel [format "%-45s %-8s %4d registers %7.1f ps -> %7.1f ps  %d buffers" \
+                [$gate getName] $clock [llength $sinks] $before $offset $added]
         }
     }
     close $channel
