@@ -593,7 +593,11 @@ least 20 um wide (16 um rows inside 2 um halos), so the row needs
 4 x (2 x 16.72 + 20) = 213.8 um of core width.
 
 Each channel holds the level's read-capture flops, write drivers and SRAM hold
-buffers. The level's ECC, compare, stash and hash sit below its channel. The
+buffers. The level's ECC and compare registers, which take the read buses,
+sit below its pair of SRAMs. The stash and hash registers are placed from
+their connections. Holding them below the pair would need their whole logic
+in a placement group, which the flat netlist does not name, and a group of
+their registers alone took its area from every other cell (run 29). The
 request stage is at the west edge and the result stage at the east edge, both
 below the macro row. The insert engine, register file and AXI slave are at the
 south centre.

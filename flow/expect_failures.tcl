@@ -29,7 +29,7 @@ set cases {
     floorplan floorplan_slvt_heavy.tcl     scripts/check_floorplan.tcl database {FAIL vt_mix}
     floorplan floorplan_chain_mixed.tcl    scripts/check_floorplan.tcl database {mixes clocks}
     floorplan floorplan_chain_unbalanced.tcl scripts/check_floorplan.tcl database {chain lengths range}
-    floorplan floorplan_stash_astray.tcl   scripts/check_floorplan.tcl database {u_stash_l1 registers centred}
+    floorplan floorplan_probe_astray.tcl   scripts/check_floorplan.tcl database {u_probe_l1 registers centred}
     floorplan floorplan_open_stale.txt     scripts/check_floorplan.tcl open     {FAIL pins: passes, but is listed}
 }
 

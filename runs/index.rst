@@ -22,10 +22,10 @@ whose design and flow files are those of 87b24b5. Runs 19 to 21 rebuilt the
 block from synthesis with the flow of commit 001a464, and runs 22 and 23 are
 sign-off runs on it; run 22 wrote runs/signoff.csv with ``--record``. Runs 24
 and 25 tried a further stage that was withdrawn. From run
-16 on, the hold figure is the worst of the three corners. Runs 26 to 28 were
+16 on, the hold figure is the worst of the three corners. Runs 26 to 29 were
 trials on the blocks of runs 19 and 20 with scratch copies of the flow's
-scripts, and decided the grid, the ECO routing and the clock tree of the
-closure rebuild.
+scripts, and decided the grid, the ECO routing, the clock tree and the
+floorplan rule level_logic of the closure rebuild.
 
 ===  ==========================================  ========  ========  =========  ========  ===  ==========  ===============  =================
 Run  Stage                                       WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  Area (um2)  Cells            Record
@@ -58,4 +58,5 @@ Run  Stage                                       WNS (ps)  TNS (ps)  Hold (ps)  
 26   grid trials at placement, strap-end feed                                                                               grid_ends.rst
 27   ECO routing of the changed nets, stopped                                                                               eco_incremental.rst
 28   clock tree trials and gate balancing                                                                                   clock_tree.rst
+29   level registers held below their SRAMs                                                                                 level_logic.rst
 ===  ==========================================  ========  ========  =========  ========  ===  ==========  ===============  =================

@@ -248,14 +248,14 @@ for {set level 1} {$level <= 4} {incr level} {
 }
 verdict channel_cells [lsort -unique $errors]
 
-# The registers of each level's probe (capture, ECC, compare), stash and
-# hash sit below the level's pair of SRAMs. Only registers keep their
-# module's name in the flat netlist, so their centre is taken.
+# The registers of each level's probe (capture, ECC, compare), which take
+# the SRAMs' read buses, sit below the level's pair of SRAMs. Only registers
+# keep their module's name in the flat netlist, so their centre is taken.
 set errors {}
 for {set level 1} {$level <= 4} {incr level} {
     set west [[dict get $sram $level,0] getBBox]
     set east [[dict get $sram $level,1] getBBox]
-    foreach unit {probe stash hash} {
+    foreach unit {probe} {
         set sum 0.0
         set count 0
         foreach inst [$block getInsts] {
