@@ -6,118 +6,218 @@
 Gahnite-LPM Integration Notes
 ==============================
 
-1. Power Feed
+1. Block
+========
+
+lpm is a hard block of 222.588 x 159.84 um on ASAP7 with the metal stack
+reduced to M1 to M7. It holds the lookup pipeline, the route table in eight
+SRAMs, the register file and an AXI4-Lite slave, and it is delivered as the
+views of section 6.
+
+The chip carries eight instances of lpm, each with its own copy of the route
+table. Every copy is loaded and maintained through its own instance's
+AXI4-Lite slave, and every instance answers with the same ID, so software
+tells them apart by address alone. No order holds between instances. The
+same insert written to all eight takes effect in each at its own write edge
+(interface specification, section 5.1), so lookups in different instances can
+see old and new entries for a while. Each instance draws the supply current of
+section 2.2 from its own pins.
+
+2. Power Feed
 =============
 
-The block's supply pins are its 20 vertical M7 straps of each net, over their
-whole length. Every IR figure that sign-off passes assumes that the top
-level's grid holds every point of each M7 strap at the supply voltage. With no
-layer above M7 in the reduced stack, the top level can reach the straps only
-in M7 itself, at their ends on the north and south edges, or by its own M7
-running over the block's straps. The top level must therefore budget the drop
-along the straps itself, and that drop adds to the block's.
+2.1 Supply Pins
+---------------
 
-The current that each strap takes from the top level is given below, at SS
-and the bench's workload, 65.3 mW in all. It is the current through the V6
-cuts under each strap in the sign-off IR run of run 22, on the rebuilt block
-(``python3 scripts/strap_currents.py`` on its ir folder). It includes the SRAMs at the
-fixed 4 mW each of the specification's limits, so it is an estimate. The
-straps are numbered from west to east.
+The block's grid is fed only at the ends of its M7 straps. M7 is the top
+layer of the product, so the top level has no layer above the block from
+which to reach the grid, and it joins the straps where they meet the north and
+south edges. The M7 straps of both nets run to those die edges, and the
+block's supply pins are the last 2 um of each strap at both ends. The grid below the
+straps (M1 and M2 rails, M5 and M6 straps) is the block's own and is sized in
+the block specification, section 8.5. The pins are given below, with x as
+the west and east edges of each strap.
 
-=====  ===========  ============  ===========  ============
-Strap  VDD x (um)   VDD (mA)      VSS x (um)   VSS (mA)
-=====  ===========  ============  ===========  ============
-1      5.992        5.38          5.320        4.80
-2      16.792       6.28          16.120       6.80
-3      27.592       1.24          26.920       1.22
-4      38.392       2.99          37.720       2.67
-5      49.192       7.85          48.520       8.06
-6      59.992       5.63          59.320       5.15
-7      70.792       7.86          70.120       8.45
-8      81.592       1.75          80.920       1.73
-9      92.392       3.77          91.720       3.46
-10     103.192      7.95          102.520      8.15
-11     113.992      6.22          113.320      5.75
-12     124.792      7.27          124.120      7.87
-13     135.592      1.64          134.920      1.64
-14     146.392      3.88          145.720      3.58
-15     157.192      7.56          156.520      7.72
-16     167.992      6.63          167.320      6.17
-17     178.792      6.66          178.120      7.26
-18     189.592      1.59          188.920      1.60
-19     200.392      3.93          199.720      3.68
-20     211.192      7.64          210.520      7.96
-all                 103.72                     103.72
-=====  ===========  ============  ===========  ============
+===========================  ==============================================
+Item                         Value
+===========================  ==============================================
+layer                        M7, vertical
+pin size                     0.544 x 2.0 um
+pin rows                     y = 0 to 2.0 um (south), y = 157.84 to
+                             159.84 um (north)
+straps per net               79
+pins per net                 158, one at each end of every strap
+strap pair                   VSS to the west of VDD, 0.128 um apart
+pair pitch                   2.7 um
+first pair                   VSS 5.048 to 5.592 um, VDD 5.720 to 6.264 um
+last pair                    VSS 215.648 to 216.192 um, VDD 216.320 to
+                             216.864 um
+===========================  ==============================================
 
-The table below gives the drop of each feed. Run 17 was made on the first
-routed block, at 65.2 mW.
+The top level must join every one of the 316 pins with M7 of its own at the
+same x, from outside the outline, because the abstract LEF obstructs every
+layer over the whole face of the block (section 6.1). The block's IR figures
+assume that each pin is held at the supply voltage. A pin left open moves its
+strap's current to the other end and raises the drop near it.
 
-==========================================  ===============  ======
-Feed                                        Drop, VDD / VSS  Run
-==========================================  ===============  ======
-whole M7 straps held at the supply          0.74% (4.7 mV)   22
-both ends of each M7 strap only             5.22% / 5.35%    17
-==========================================  ===============  ======
+2.2 Currents and Drop
+---------------------
 
-A top level that can feed the straps only at their north and south ends would
-therefore see about twice the specification's 2.5% limit with the grid as it
-stands. This case is open in the design review table (R13).
+The table below gives the current that the pins of each edge carry at the SS
+corner with the bench's workload, in the sign-off IR run
+@@FIG(run of the sign-off IR figures). The SRAMs are counted at the fixed 4 mW
+each of the specification's limits, so every figure here is an estimate. The
+current of the SRAMs enters next to the macros, which stand along the north
+edge, so the north pins carry more than the south ones. The current of every
+pin is listed in the IR report of ``make reports``.
 
-2. Clocks and Resets
+=====  =====  ==========================================
+Net    Edge   Current of all pins on the edge (mA)
+=====  =====  ==========================================
+VDD    north  @@FIG(VDD current at the north pins, mA)
+VDD    south  @@FIG(VDD current at the south pins, mA)
+VSS    north  @@FIG(VSS current at the north pins, mA)
+VSS    south  @@FIG(VSS current at the south pins, mA)
+=====  =====  ==========================================
+
+The largest current of a single pin is
+@@FIG(largest pin current, mA) mA, at the
+@@FIG(net, edge and x of the pin with the largest current).
+
+With every pin held at the supply, sign-off gives a static drop of
+@@FIG(static drop of VDD at SS, %) (VDD) and
+@@FIG(static drop of VSS at SS, %) (VSS), against the specification's limit
+of 2.5%. The grid was sized for about 2.0% with this feed (block
+specification, section 8.5), and the grid trials of run 26 estimated about
+1.8%. The top level's own drop, from its supply to the block's pins, adds to
+the block's, so the chip's budget for that drop is its total budget less the
+block's figure.
+
+3. Signal Pins
+==============
+
+The 244 signal pins are placed on three edges as given below. The north edge
+holds only supply pins, since the SRAM row stands along it. The west and east
+pins stay below the SRAM row.
+
+=====  =====  ====  ============================================  ===============
+Edge   Layer  Pins  Ports                                         Span (um)
+=====  =====  ====  ============================================  ===============
+west   M4     61    req_valid, req_key, req_tag                   y = 6.32 to
+                                                                  67.52
+east   M4     40    rsp_valid, rsp_hit, rsp_next_hop,             y = 6.32 to
+                    rsp_prefix_len, rsp_tag                       67.52
+south  M5     143   s_axi_* (106), scan_en, scan_in and           x = 0 to
+                    scan_out (33), core_clk, cfg_clk, core_rst_n  222.588
+                    and cfg_rst_n (4)
+=====  =====  ====  ============================================  ===============
+
+The clocks and resets are within 6 um of the centre of the south edge
+(x = 111.294 um). Pins on one edge are at least four routing tracks apart.
+The exact position of each pin is in the abstract LEF.
+
+4. Clocks and Resets
 ====================
 
-core_clk and cfg_clk must come from one source, with every cfg_clk rising edge
-aligned with a core_clk rising edge, because the paths between the two domains
-are timed as synchronous. Each reset is synchronous and active low, and must be
-held low for at least two cfg_clk cycles.
+core_clk runs at 1 GHz. cfg_clk runs at 500 MHz and must come from the same
+source, with every cfg_clk rising edge aligned with a core_clk rising edge.
+The block has no synchronizer, and the paths between the two domains are
+timed as synchronous, with both clock ports driven at the same time. Those
+paths lie inside the block and have no arc in the Liberty views, so the top
+level must deliver both clocks to the block's ports with the same delay from
+their common source. A difference between the two takes that much from the
+setup slack of the crossing paths in one direction and from their hold slack
+in the other. The worst slack of the crossing paths is
+@@FIG(worst setup slack of the paths between core_clk and cfg_clk at SS, ps) ps
+at setup and
+@@FIG(worst hold slack of the paths between core_clk and cfg_clk, ps) ps at
+hold, the latter the worst of the three corners.
 
-3. Hand-off Views
+core_rst_n and cfg_rst_n are synchronous and active low. Each must come from
+a flop of the chip's reset unit clocked by its own clock, and is registered at
+the port by a flop of that clock, which gives it half its clock's period as
+budget (section 5). Each must be held low for at least two cfg_clk cycles.
+The two resets can be asserted together or alone. A core reset is followed by
+a clear of the table, 256 core_clk cycles long, during which lookups are
+accepted and miss. The AXI4-Lite readies stay low while the logic behind the
+slave is in reset (block specification, section 6.2).
+
+5. Port Budgets
+===============
+
+The budgets and port conditions of the constraints and of the sign-off
+configuration are given below. Each budget is the external delay at the pin,
+counted from the clock's mean arrival at the block's registers, so the clock
+tree inside the block is not part of it. The drivers are ASAP7 cells of the R
+flavour (BUFx4_R is BUFx4_ASAP7_75t_R).
+
+==================  =====  ==========  =================  =======  =====
+Ports               Mode   Clock       Budget             Driver   Load
+==================  =====  ==========  =================  =======  =====
+core_clk, cfg_clk   both   (source)    none               BUFx8_R  none
+req_*               both   core_clk    input 450 ps       BUFx4_R  none
+rsp_*               both   core_clk    output 500 ps      none     10 fF
+s_axi_* inputs      both   cfg_clk     input 1,000 ps     BUFx4_R  none
+s_axi_* outputs     both   cfg_clk     output 1,000 ps    none     5 fF
+core_rst_n          both   core_clk    input 500 ps       BUFx4_R  none
+cfg_rst_n           both   cfg_clk     input 1,000 ps     BUFx4_R  none
+scan_in             func   its chain   40% of period      BUFx4_R  none
+scan_out            func   its chain   40% of period      none     5 fF
+scan_en, scan_in    shift  its chain   input 4,000 ps     BUFx4_R  none
+scan_out            shift  its chain   output 4,000 ps    none     5 fF
+==================  =====  ==========  =================  =======  =====
+
+In func mode scan_en is held low and each scan port is timed against the
+clock of its chain: 400 ps on the fifteen core_clk chains and 800 ps on the
+cfg_clk chain. In shift mode both clock ports are driven by the tester at
+10 ns, and the lookup and AXI4-Lite ports keep their func-mode budgets in ps.
+The minimum external delay of every port is 0 ps, so hold at the ports is
+timed against an input that changes right at the clock edge.
+
+6. Hand-off Views
 =================
 
-The routed block is handed over as the views below. ``make gds`` writes the
-first five under build/flow, and ``make views`` writes the abstract and the
-timing views under build/views and checks them (section 3.5).
+The routed block is handed over as the files below. ``make final`` writes
+the database, DEF, netlist and parasitics, ``make gds`` the layout, and
+``make views`` the abstract and timing views, which it then checks (section
+6.5).
 
-==========================  ===================================================
-View                        File
-==========================  ===================================================
-routed database             build/flow/8_final.odb
-DEF                         build/flow/8_final.def
-netlist                     build/flow/8_final.v
-parasitics                  build/flow/8_final.spef
-layout                      build/flow/8_final.gds
-abstract LEF                build/views/lpm.lef
-Liberty timing view, SS     build/views/lpm_SS.lib
-Liberty timing view, TT     build/views/lpm_TT.lib
-Liberty timing view, FF     build/views/lpm_FF.lib
-constraints                 constraints/lpm_func.sdc and lpm_shift.sdc, each
-                            sourcing lpm_common.sdc
-==========================  ===================================================
+==========================  ==================================  ============
+File                        Content                             Target
+==========================  ==================================  ============
+build/flow/8_final.odb      routed database with fill           make final
+build/flow/8_final.def      routed block                        make final
+build/flow/8_final.v        netlist                             make final
+build/flow/8_final.spef     parasitics, one extraction          make final
+build/flow/8_final.gds      layout                              make gds
+build/views/lpm.lef         abstract LEF                        make views
+build/views/lpm_SS.lib      Liberty timing view, SS             make views
+build/views/lpm_TT.lib      Liberty timing view, TT             make views
+build/views/lpm_FF.lib      Liberty timing view, FF             make views
+constraints/lpm_func.sdc    func mode, sourcing lpm_common.sdc  (source)
+constraints/lpm_shift.sdc   shift mode, sourcing                (source)
+                            lpm_common.sdc
+==========================  ==================================  ============
 
-3.1 Abstract LEF
+6.1 Abstract LEF
 ----------------
 
 The abstract LEF describes macro ``lpm`` with the size of the die, 222.588 x
 159.84 um, for the technology LEF of the reduced stack (M1 to M7). It is
 written from the routed database by ``write_abstract_lef
 -bloat_occupied_layers``. Each of the 244 signal pins is a shape at the block
-edge, on M4 on the west and east edges and on M5 on the south edge. VDD (USE
-POWER) and VSS (USE GROUND) are the vertical M7 straps, which run from y =
-4.311 um to y = 155.529 um and so stop 4.311 um short of the north and south
-edges.
+edge, on the layers of section 3. VDD (USE POWER) and VSS (USE GROUND) are the
+M7 pins of section 2.1.
 
 Every layer from M1 to M7 is obstructed over the whole face of the block,
 because the block's own wiring uses each of them throughout. The top level
 therefore routes to the pins from outside the block and never across it, and
 no top-level wire couples into nets that the block's parasitics leave out. The
-obstructions end at y = 156.659 um, where the block's shapes end, so a strip
-3.181 um wide along the north edge is left free. The obstruction on M7 also
-lies under the supply pins. A top-level M7 strap laid over a block strap
-therefore overlaps it in the abstract, and whether the top-level tools accept
+obstruction on M7 also covers the supply pins, so a top-level M7 wire that
+joins a pin overlaps it in the abstract. Whether the top-level tools accept
 that has not been checked.
 
-3.2 Liberty Timing Views
+6.2 Liberty Timing Views
 ------------------------
 
 Each Liberty view is the timing model of cell ``lpm`` at one corner (library
@@ -132,7 +232,7 @@ parasitics     build/flow/8_final.spef, one extraction with the kit's RC rules,
                used at every corner
 constraints    constraints/lpm_func.sdc (func mode, scan_en held low), with
                propagated clocks and the drivers and loads left out
-               (section 3.3)
+               (section 6.3)
 corners        SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF (0.77 V, 0 C)
 =============  ================================================================
 
@@ -157,7 +257,7 @@ Seven port bits have no arc in func mode. scan_en is held low by case
 analysis, s_axi_araddr[1:0] and s_axi_awaddr[1:0] are ignored by the block, and
 s_axi_bresp[0] and s_axi_rresp[0] are driven by tie cells to 0.
 
-3.3 Drivers and Loads
+6.3 Drivers and Loads
 ---------------------
 
 The SDC's port drivers and output loads are not applied when a Liberty view is
@@ -183,14 +283,16 @@ output loads           kept in the clock-to-output delay, to which the table
                        96 ps at SS with the 10 fF of the rsp_* ports
 =====================  ========================================================
 
-3.4 Caveats
------------
+6.4 Estimates and Limits
+------------------------
 
 The SRAM has a typical timing view only, which is used at every corner, so
 figures through it at SS and FF are estimates. In func mode no input reaches
 an SRAM input and no SRAM output reaches an output, so no arc of the Liberty
 views passes through the macro. The slack of the block's own paths through it
-remains an estimate all the same.
+remains an estimate all the same. The SRAM's power is the fixed 4 mW of the
+specification's limits, so the currents and drops of section 2.2 are
+estimates too.
 
 ``write_timing_model`` sets the SDC's derates aside, so the views hold the
 nominal delays of their corner. They carry neither the block's 5% on-chip
@@ -207,14 +309,14 @@ VDD and VSS appear in the Liberty views as plain input pins without arcs,
 not as supply pins, and the cell's area attribute is written without its
 semicolon. OpenSTA reads the views back as they are.
 
-3.5 Checks
+6.5 Checks
 ----------
 
 ``make views`` ends with a check of the views it wrote. Each Liberty view is
 read back by OpenSTA, and its port bits and their directions must match those
 of the routed netlist. Its nominal voltage and temperature must be those of
 the kit's library of the same corner. Every port bit except the seven of
-section 3.2 must have an arc, and every clock-to-output and insertion delay
+section 6.2 must have an arc, and every clock-to-output and insertion delay
 must grow from FF to TT to SS. The LEF must have every port bit of the netlist
 with its direction on M4 or M5, VDD and VSS on M7 only, the die size of the
 DEF, and an obstruction on each layer from M1 to M7. ``make views-bad`` makes

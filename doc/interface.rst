@@ -93,13 +93,17 @@ cfg_rst_n          both   cfg_clk   in 1,000 ps      BUFx4_R  none   as core_rst
 scan_en            shift  core_clk  in 4,000 ps      BUFx4_R  none   tester through the test controller, 40% of 10 ns
 scan_in[15:0]      shift  core_clk  in 4,000 ps      BUFx4_R  none   as scan_en
 scan_out[15:0]     shift  core_clk  out 4,000 ps     none     5 fF   test controller beside the block
+scan_in[15:0]      func   chain     in 40%           BUFx4_R  none   test controller, 40% of the chain clock's period
+scan_out[15:0]     func   chain     out 40%          none     5 fF   as scan_in in func mode
 =================  =====  ========  ===============  =======  =====  ==============================================================
 
 Drivers are ASAP7 cells of the R flavour (BUFx4_R is BUFx4_ASAP7_75t_R). In
 func mode scan_en is held low by case analysis, and in shift mode it is held
-high, so it has a budget in shift mode only. In shift mode the lookup and
-AXI4-Lite ports keep their func-mode budgets in ps, well inside the tester's
-10 ns period.
+high, so it has a budget in shift mode only. In func mode each scan_in and
+scan_out bit is timed against the clock of its own chain, which gives 400 ps on
+the fifteen core_clk chains and 800 ps on the cfg_clk chain. In shift mode the
+lookup and AXI4-Lite ports keep their func-mode budgets in ps, well inside the
+tester's 10 ns period.
 
 3. Lookups
 ==========
@@ -320,6 +324,13 @@ or stash drain                              bank, the stash or the carry
                                             register, with its fields
                                             unchanged. An insert that ends in
                                             TABLE_FULL has written nothing.
+lookup of the other entry in a word that    The entry that is not replaced is
+a command writes                            written back as read, so lookups
+                                            find it with the same fields before
+                                            and after the write. A corrected
+                                            single error in it is written back
+                                            corrected, and later reads count no
+                                            error for it.
 lookup against CLEAR                        A lookup sampled at edge n returns
                                             a miss when F-21 <= n <= F+256,
                                             where F = W+1 of the CLEAR write
@@ -335,12 +346,39 @@ command written while another runs          INSERT, DELETE, RAW_READ and
                                             running command at F and clears.
                                             An aborted command writes no
                                             result; the clear writes DONE.
+command written at the edge at which the    STATUS.busy is still 1 at that
+running command or a clear finishes         edge, so INSERT, DELETE, RAW_READ
+                                            and RAW_WRITE are dropped and set
+                                            STATUS.rejected, and CLEAR starts.
+                                            Software that writes CMD only after
+                                            reading STATUS.busy = 0 never meets
+                                            this case.
+core reset while a command or a clear       The command is abandoned and writes
+runs                                        no result. The clear that follows
+                                            the reset empties the table, so
+                                            none of the command's writes
+                                            remain. A running clear starts
+                                            again after the reset. STATUS.result
+                                            reads NONE until a command finishes.
 RAW_WRITE against lookups                   The word changes at one write edge;
                                             lookups see it as in the first row.
                                             Check bits are taken as written.
+                                            When raw writes leave two valid
+                                            entries with one key, a lookup
+                                            selects the first in the order of
+                                            the block specification, section
+                                            4.3.
+RAW_READ against lookups                    No effect on either. The word is
+                                            read as it is at the access edge.
 hash matrix write with entries installed    See section 4.4: new H stages use
                                             the new row at once; installed
                                             entries may no longer be found.
+hash matrix write while a command runs      Every key read of the command after
+at the row's level                          the write uses the new row, and
+                                            every write goes to the word that
+                                            its own read addressed. Entries
+                                            that the command placed under the
+                                            old row may then not be found.
 commands under sustained full load          A level that every lookup reads
                                             has no idle slot, so the command
                                             waits (STATUS.waiting) and goes on
@@ -360,11 +398,29 @@ AXI write and read of one register          The slave holds one write and one
                                             and the read returns the new value.
                                             A read handed over earlier returns
                                             the old value.
-write to KEY, ENTRY or RAW_DATA while a     No effect on the running command;
-command runs                                the new value serves the next one.
-RAW_READ finish against a RAW_DATA write    At one edge, the read data wins.
-at the same edge
+write to KEY, ENTRY_NH, ENTRY_CHILD,        No effect on the running command;
+RAW_DATA or CONTROL while a command runs    the new value serves the next one.
+write to CMD with op 0, 6 or 7 while a      The value is stored in CMD and
+command runs                                reads back. The running command is
+                                            unaffected.
+RAW_READ finish against a RAW_DATA write    At one edge, the read data wins. A
+                                            RAW_DATA write made earlier while
+                                            RAW_READ runs is overwritten at its
+                                            finish.
 counter increment against a read            A read returns the count before W.
+uncorrectable errors at several levels in   ECC_UNCORR_COUNT adds one per
+one cycle                                   level, and ECC_LOCATION takes the
+                                            entry of the lowest level. Within a
+                                            level it takes the first such entry
+                                            in the order bank 0 slot 0, bank 0
+                                            slot 1, bank 1 slot 0, bank 1 slot
+                                            1.
+error counters against engine reads and     The number of reads that a command
+CLEAR                                       makes, and whether a lookup that a
+                                            clear forces to a miss is counted,
+                                            are free (block specification,
+                                            section 5.5), so counts are given
+                                            as a range there.
 ==========================================  ====================================
 
 6. AXI4-Lite Slave
@@ -429,6 +485,10 @@ cfg reset, no access in the slave           Every ready is low after each
                                             reset request or the cfg reset.
 cfg reset with an access handed over        The access completes in the register
                                             file; its response is lost.
+cfg reset during lookups or a command       Both continue. The register file
+                                            keeps its values, and the command's
+                                            result can be read once the slave
+                                            has left reset.
 cfg reset with an access accepted but not    The access has no effect. This
 yet handed over                             includes a write of which only the
                                             address or only the data was

@@ -13,8 +13,12 @@ Gahnite-LPM is the IPv4 longest-prefix-match engine of one ingress pipeline
 of a data-center switch. It accepts one lookup per core_clk cycle and returns
 each result exactly 22 cycles later. It is closed at 1.0 GHz at the SS corner
 (0.63 V, 100 C) of ASAP7 with the metal stack reduced to M1 to M7. The block is
-one flat level named ``lpm``, with about 50,000 standard cells and eight
-``fakeram_256x128`` SRAMs.
+one flat level named ``lpm`` with eight ``fakeram_256x128`` SRAMs. At
+STASH_DEPTH 16, the top of its range, it has about @@FIG(placed cells) placed
+standard cells, where the previous block had 43,514 (run 22), against the
+requirements' figure of about 50,000. Cells added only to reach that count
+would do no work and would cost leakage and room in the fixed outline, so none
+are added (section 9).
 
 The route table is a stride-8 multibit trie held in cuckoo hash tables. A
 lookup key is a 12-bit VRF followed by the 32-bit IPv4 destination. Trie level
@@ -35,9 +39,9 @@ the structure, the algorithms and the physical plan.
 
 The units below are one SystemVerilog module each.
 
-================  ==========  =====================================================
+================  ==========  ==========================================================
 Module            Clock       Content
-================  ==========  =====================================================
+================  ==========  ==========================================================
 lpm               both        top level, structural
 lpm_request       core_clk    port capture, core reset register, drop during reset
 lpm_hash          core_clk    two 8x20 GF(2) matrix products per level
@@ -52,7 +56,7 @@ lpm_regs          core_clk    register file, counters, hash matrices
 lpm_axi           cfg_clk     AXI4-Lite slave, cfg reset register
 lpm_sram          core_clk    wrapper of fakeram_256x128, test hold of ce and we
 lpm_clock_gate    either      wrapper of the kit's integrated clock gate
-================  ==========  =====================================================
+================  ==========  ==========================================================
 
 1.2 Parameters
 --------------
@@ -171,9 +175,9 @@ A request sampled at core_clk edge n is held in the request registers from n.
 Each level then takes five stages. The table below gives the edge at which each
 stage's registers of level L are written.
 
-=====  ============  ===================================================
+=====  ============  =====================================================
 Stage  Edge          Work
-=====  ============  ===================================================
+=====  ============  =====================================================
 H      n+5L-4        hash of {node, address byte L} into the two 8-bit
                      bank address registers
 A      n+5L-3        the address drives the SRAM pins and the banks
@@ -183,7 +187,7 @@ A      n+5L-3        the address drives the SRAM pins and the banks
 S      n+5L-2        SRAM read data captured in flops beside the pins
 E      n+5L-1        SEC-DED correction of the 4 entries, error flags
 C      n+5L          key compare and select, best match, child node ID
-=====  ============  ===================================================
+=====  ============  =====================================================
 
 The node of level 1 is the VRF from the request registers. The node of level
 L+1 is the child of the entry selected at level L. Level 4's C registers are
@@ -671,6 +675,42 @@ The M7 straps take 40% of the M7 width and the M5 straps 15% of the M5 width
 over the rows. Global routing of the earlier block used 1.0% of the M7 and 9.3%
 of the M5 capacity for signals (run 20), so the signals keep ample room.
 
+8.6 Metal Stack
+---------------
+
+The product's stack ends at M7. The technology setup (``make tech``) derives
+the flow's technology LEF from the kit's and removes exactly the layers, vias
+and via rules listed below, all of them above M7. Everything else in the kit's
+technology LEF is kept as it stands, and the setup stops with an error when
+the set it removed differs from this list.
+
+=========  ============================================
+Kind       Removed
+=========  ============================================
+layers     V7, M8, V8, M9, V9 and Pad
+vias       VIA78, VIA89 and VIA9Pad
+via rules  M8_M7, M9_M8 and Pad_M9
+=========  ============================================
+
+V9 and Pad go with M9, because their only neighbour below is M9. Left in, they
+would read as a cut and a routing layer directly above M7. The same layers are
+taken out of the routing tracks, the parasitic estimates and the connections
+of the KLayout technology that writes the GDS. The standard cells, the SRAM
+and their Liberty views are used as shipped.
+
+The table below gives what shows that the block uses nothing above M7.
+
+=======================  ======================================================
+Evidence                 Content
+=======================  ======================================================
+derived technology LEF   its layers end with V6 and M7
+floorplan check          no routing layer above M7 in the technology, and no
+                         strap or pin of the block on one
+hand-off views check     no shape in the GDS on a layer above M7
+sign-off                 reads the derived technology LEF, and its limits set
+                         M7 as the top routing layer and the top supply layer
+=======================  ======================================================
+
 
 9. Size
 =======
@@ -697,6 +737,13 @@ repair, and about 500 clock buffers, which gives about 47,500 cells at depth
 16 and about 42,000 at depth 8. STASH_DEPTH is therefore 16, the top of the
 range, and the block stays below 50,000 cells. These are estimates until the
 clock tree and routing are built. Nothing is added to reach the size.
+
+The routed block of run 22 had 43,514 placed cells, of them 2,021 clock
+buffers and 2,710 hold buffers, and the block rebuilt with the clock enables
+of section 7.1 has @@FIG(placed cells), of them
+@@FIG(clock buffers of the rebuilt block) clock buffers and
+@@FIG(hold buffers of the rebuilt block) hold buffers
+(run @@FIG(run of the rebuilt block's cell counts)).
 
 10. Verification
 ================
