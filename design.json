@@ -29,8 +29,9 @@
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload", "+test=idle", "+test=fill", "+test=ecc", "+test=core_reset",
-                 "+test=cfg_reset", "+test=reset_first", "+test=race", "+test=clear", "+test=hash",
+    "plusargs": ["+test=workload", "+test=idle", "+test=fill", "+test=ecc,count_edges",
+                 "+test=core_reset,core_reset_sweep", "+test=cfg_reset,cfg_reset_sweep",
+                 "+test=reset_first,clear_edges", "+test=race", "+test=clear", "+test=hash",
                  "+test=random +seed=1", "+test=random +seed=2"]
   },
   "spec": "doc/specification.rst",

@@ -20,6 +20,20 @@ sign-off runs of the runs table (run 16 on the first routed block and run 22 on
 the rebuilt one), of the sign-off IR run with the grid fed at the strap ends
 (run 17) and of the idle-power script (run 18).
 
+The clock enables of the register file, the insert engine and the AXI slave
+were reviewed in the same way against specification 6.2, 6.3 and 7.1: a reset
+of each domain alone while the engine is busy or an access is in its exchange,
+the first access after each reset, a register written at the edge at which its
+gate closes, and scan shift through the gated flops. The RTL behaves as
+specified in every case, in the bench runs of ``signoff run signoff/lpm.toml
+--only lock,design,bench,coverage,mutants`` on that RTL. The bench tests
+``core_reset_sweep``, ``cfg_reset_sweep``, ``clear_edges`` and
+``count_edges`` run after ``core_reset``, ``cfg_reset``, ``reset_first`` and
+``ecc`` in the same runs, because the bench is limited to twelve runs. Scan
+shift was judged from the RTL and the synthesized netlist, since the shift
+simulation needs a routed netlist and was not run. R17 and R18 are faults of
+the specification text.
+
 2. Findings
 ===========
 
@@ -211,3 +225,34 @@ scripts.
      - ``test=core_reset``, ``test=cfg_reset`` and ``test=reset_first``
        (no transfer accepted at an edge that sees the logic in reset).
      - closed
+   * - R17
+     - Specification 7.1 names only the stage flags and the reset registers
+       as ungated and puts the stash entries and carry register behind their
+       write enables. The synthesized netlist has 220 flops on ungated clocks:
+       5 reset registers, 62 stage flags (busy, reading, cleared), 85 other
+       per-stage flags (SRAM enables, maintenance and read flags, E-stage
+       error flags and rsp_valid) and the 68 stash and carry valid bits, whose
+       data flops alone are gated. The idle-power budget cannot be traced to
+       the table.
+     - low
+     - List every ungated group in the 7.1 table with its flop count, or put
+       the valid bits of each level behind one gate whose enable is that
+       level's stash update, the clear start and the core reset.
+     - ``make synth`` netlist with the clock of every flop traced; the
+       idle-power script on a routed netlist.
+     - open
+   * - R18
+     - Specification 7.1 argues that a response, a withdrawal or req of the
+       AXI slave falls before its channel is released. s_axi_bvalid,
+       s_axi_rvalid and the withdrawal flags fall at the release edge itself,
+       where the slave's gate is open only because the channel's ready is
+       still low. The conclusion holds, but its premise is false as written,
+       and the comment above the slave's enable repeats it.
+     - low
+     - State that each falls no later than the edge at which its channel is
+       released, and that the ready is low at that edge, in the
+       specification and in the slave's comment.
+     - Specification text; ``test=random`` runs and
+       ``test=cfg_reset,cfg_reset_sweep`` take responses at the release edge
+       on the RTL.
+     - open

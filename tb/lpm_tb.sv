@@ -1906,11 +1906,236 @@ module lpm_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Run: core_reset_sweep
+  // ------------------------------------------------------------------
+
+  // Each lag puts the core logic reset on another cycle of a running INSERT or DELETE,
+  // counted from the edge at which the register file takes the command.
+  task automatic t_core_reset_sweep();
+    bit [19:0] k;
+    bit [31:0] d;
+    int        r;
+    int        id;
+    int        rid;
+    int        op;
+    int        lag;
+
+    b.bring_up();
+    b.patterns.delete();
+    b.route_child.delete();
+    b.traffic_rate = 300;
+
+    // engine busy, about 8 cycles for an insert and 30 for a delete with its drain
+    for (int i = 0; i < 34; i++) begin
+      op  = (i < 9) ? OP_INSERT : OP_DELETE;
+      lag = (i < 9) ? i : i - 9;
+      k  = b.fresh_key(1);
+      b.add_pattern(k[19:8], {k[7:0], 24'd0}, 32'hFF000000);
+      if (op == OP_DELETE) b.insert(1, k, 1'b0, '0, 1'b1, 16'h5300 + 16'(lag), 6'd6, r);
+      else b.load_entry(k, 1'b0, '0, 1'b1, 16'h5200 + 16'(lag), 6'd6);
+      b.wait_quiet();
+      id = b.post_write(A_CMD, b.cmd_word(op, 1));
+      while (b.ops[id].w_edge < 0) b.cycle();
+      b.cycle(lag);
+      b.core_reset(2, i % 2 == 0);
+      b.wait_op(id);
+      b.rd(A_STATUS, d);
+      b.wait_clear_done();
+      b.rd(A_STATUS, d);
+      look_burst(k[19:8], {k[7:0], 24'd0}, 2);
+    end
+
+    // exchange running
+    for (lag = 0; lag < 10; lag++) begin
+      b.set_reg(A_KEY, 32'h0003C);
+      b.wait_quiet();
+      write_into_reset(A_KEY, 32'h00030 + 32'(lag), lag, lag % 2 == 0, id, rid);
+      b.rd_check(A_KEY);
+      b.wait_clear_done();
+    end
+
+    // the engine starts again
+    k = b.fresh_key(1);
+    b.add_pattern(k[19:8], {k[7:0], 24'd0}, 32'hFF000000);
+    b.insert(1, k, 1'b0, '0, 1'b1, 16'h5400, 6'd7, r);
+    b.expect_result(r, RES_INSERTED, "insert after the reset sweep");
+    look_burst(k[19:8], {k[7:0], 24'd0}, 3);
+    b.finale();
+  endtask
+
+  // ------------------------------------------------------------------
+  // Run: cfg_reset_sweep
+  // ------------------------------------------------------------------
+
+  // A write and a read in the slave while a cfg reset comes at each cfg_clk edge of
+  // their exchanges, with a command stalled in the core throughout.
+  task automatic t_cfg_reset_sweep();
+    bit [19:0] k;
+    bit [19:0] k2;
+    bit [31:0] dst;
+    bit [31:0] d;
+    int        r;
+
+    b.bring_up();
+    b.patterns.delete();
+    b.route_child.delete();
+    for (int i = 0; i < 4; i++) begin
+      dst = b.rnd();
+      b.put_path(12'h540 + 12'(i), dst, 2, 0);
+      b.add_pattern(12'h540 + 12'(i), dst, 32'hFFFF0000);
+    end
+    k = b.fresh_key(1);
+    b.add_pattern(k[19:8], {k[7:0], 24'd0}, 32'hFF000000);
+    b.traffic_rate = 1000;
+    b.load_entry(k, 1'b0, '0, 1'b1, 16'h5500, 6'd5);
+    b.issue_command(b.cmd_word(OP_INSERT, 1));
+    b.cycle(40);
+    b.rd(A_STATUS, d);
+    if (d[0]) b.cmd_pinned = 1;
+    else b.fail("bench: the insert finished before the cfg resets");
+
+    for (int off = 0; off < 5; off++) begin
+      while (b.cyc % 2 == 0) b.cycle();
+      void'(b.post_write(A_KEY, 32'h00020 + 32'(off)));
+      void'(b.post_read(A_KEY));
+      b.cycle(2 * off);
+      b.cfg_reset(2);
+      b.rd_check(A_KEY);
+    end
+
+    // the stalled insert goes on
+    b.traffic_rate = 0;
+    b.drain_lookups();
+    b.cmd_pinned = 0;
+    b.poll_command(r);
+    b.expect_result(r, RES_INSERTED, "insert stalled across cfg resets");
+    look_burst(k[19:8], {k[7:0], 24'd0}, 2);
+
+    // a command as the first access after a cfg reset
+    k2 = b.fresh_key(1);
+    b.add_pattern(k2[19:8], {k2[7:0], 24'd0}, 32'hFF000000);
+    b.load_entry(k2, 1'b0, '0, 1'b1, 16'h5600, 6'd5);
+    b.wait_quiet();
+    b.cfg_reset(3);
+    b.wr(A_CMD, b.cmd_word(OP_INSERT, 1));
+    b.poll_command(r);
+    b.expect_result(r, RES_INSERTED, "insert written first after a cfg reset");
+    look_burst(k2[19:8], {k2[7:0], 24'd0}, 2);
+    b.finale();
+  endtask
+
+  // ------------------------------------------------------------------
+  // Run: clear_edges
+  // ------------------------------------------------------------------
+
+  // INSERT written at the last edge of a clear, then at the first edge after it, when
+  // the engine's clock has been stopped for one cycle.
+  task automatic t_clear_edges();
+    bit [19:0] k;
+    bit [31:0] d;
+    int        r;
+
+    b.bring_up();
+    b.patterns.delete();
+    b.route_child.delete();
+
+    // reset clear with F even: the write at F + 256 is dropped
+    b.core_reset(2, 0);
+    b.cycle(4);
+    k = b.fresh_key(1);
+    b.add_pattern(k[19:8], {k[7:0], 24'd0}, 32'hFF000000);
+    b.load_entry(k, 1'b0, '0, 1'b1, 16'h5700, 6'd8);
+    b.write_at(A_CMD, b.cmd_word(OP_INSERT, 1), b.clr_f + 256);
+    b.rd(A_STATUS, d);
+    if (!d[3] || d[0]) b.fail("an insert written at the last edge of a clear must be dropped");
+
+    // CLEAR with F odd: the write at F + 257 starts
+    b.issue_command(32'(OP_CLEAR));
+    b.write_at(A_CMD, b.cmd_word(OP_INSERT, 1), b.clr_f + 257);
+    b.poll_command(r);
+    b.expect_result(r, RES_INSERTED, "insert written at the first edge after a clear");
+    look_burst(k[19:8], {k[7:0], 24'd0}, 2);
+
+    // reset clear with F odd
+    b.core_reset(2, 1);
+    b.cycle(4);
+    k = b.fresh_key(1);
+    b.add_pattern(k[19:8], {k[7:0], 24'd0}, 32'hFF000000);
+    b.load_entry(k, 1'b0, '0, 1'b1, 16'h5800, 6'd8);
+    b.write_at(A_CMD, b.cmd_word(OP_INSERT, 1), b.clr_f + 257);
+    b.poll_command(r);
+    b.expect_result(r, RES_INSERTED, "insert written at the first edge after the reset clear");
+    look_burst(k[19:8], {k[7:0], 24'd0}, 2);
+    b.finale();
+  endtask
+
+  // ------------------------------------------------------------------
+  // Run: count_edges
+  // ------------------------------------------------------------------
+
+  // a lookup accepted at edge n, with the request queue empty
+  task automatic lookup_at(bit [11:0] vrf, bit [31:0] dst, int n);
+    if (b.req_q.size() != 0 || n - b.cyc < 2) begin
+      b.fail($sformatf("bench: no lookup can be placed at edge %0d", n));
+      return;
+    end
+    b.gap(n - b.cyc - 2);
+    b.lookup(vrf, dst);
+  endtask
+
+  // The last count event falls on each edge around a read of its counter, so that the
+  // read meets the counter as its gate opens, as it is written, and as it closes.
+  task automatic t_count_edges();
+    bit [19:0]  key [3];
+    bit [11:0]  n1;
+    bit [31:0]  d;
+    int         bk;
+    int         a;
+    int         s;
+    int         w;
+    int         lead;
+    int         pick;
+    bit [11:0]  counters [5];
+
+    b.bring_up();
+    b.patterns.delete();
+    b.route_child.delete();
+    for (int i = 0; i < 3; i++) begin
+      key[i] = b.fresh_key(1);
+      b.put_route(1, key[i][19:8], key[i][7:0], 0, 1, n1);
+    end
+    corrupt(1, key[1], 21, -1, bk, a, s);
+    corrupt(1, key[2], 3, 44, bk, a, s);
+    counters = '{A_LOOKUP_CNT, A_HIT_CNT, A_ECC_CORR, A_ECC_UNCORR, A_ECC_LOC};
+
+    // event edges before the read edge w: accept, result, E stage of level 1
+    foreach (counters[c])
+      for (int off = 0; off < 4; off++) begin
+        b.drain_lookups();
+        w = b.cyc + 40;
+        w += w % 2;
+        case (c)
+          0:       lead = 3;
+          1:       lead = 24;
+          default: lead = 7;
+        endcase
+        pick = (c < 2) ? 0 : ((c == 2) ? 1 : 2);
+        lookup_at(key[pick][19:8], {key[pick][7:0], 24'd0}, w - lead + off);
+        b.read_at(counters[c], w);
+      end
+    b.drain_lookups();
+    foreach (counters[c]) b.rd(counters[c], d);
+    b.finale();
+  endtask
+
+  // ------------------------------------------------------------------
   // Main
   // ------------------------------------------------------------------
 
   initial begin
     string test_name;
+    string tests [$];
+    int    first;
     int    seed;
 
     pins.core_rst_n    = 1'b0;
@@ -1934,20 +2159,34 @@ module lpm_tb;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     b = new(pins, test_name, seed);
 
-    case (test_name)
-      "workload":    t_workload();
-      "idle":        t_idle();
-      "fill":        t_fill();
-      "ecc":         t_ecc();
-      "core_reset":  t_core_reset();
-      "cfg_reset":   t_cfg_reset();
-      "reset_first": t_reset_first();
-      "race":        t_race();
-      "clear":       t_clear();
-      "hash":        t_hash();
-      "random":      t_random(seed);
-      default:       b.fail($sformatf("unknown test %s", test_name));
-    endcase
+    // a run may name several tests, separated by commas, run one after another
+    tests.delete();
+    first = 0;
+    for (int i = 0; i <= test_name.len(); i++)
+      if (i == test_name.len() || test_name[i] == ",") begin
+        tests.push_back(test_name.substr(first, i - 1));
+        first = i + 1;
+      end
+
+    foreach (tests[t])
+      case (tests[t])
+        "workload":         t_workload();
+        "idle":             t_idle();
+        "fill":             t_fill();
+        "ecc":              t_ecc();
+        "core_reset":       t_core_reset();
+        "cfg_reset":        t_cfg_reset();
+        "reset_first":      t_reset_first();
+        "race":             t_race();
+        "clear":            t_clear();
+        "hash":             t_hash();
+        "random":           t_random(seed);
+        "core_reset_sweep": t_core_reset_sweep();
+        "cfg_reset_sweep":  t_cfg_reset_sweep();
+        "clear_edges":      t_clear_edges();
+        "count_edges":      t_count_edges();
+        default:            b.fail($sformatf("unknown test %s", tests[t]));
+      endcase
     b.finish_run();
   end
 

@@ -619,7 +619,6 @@ package lpm_tb_pkg;
         return;
       end
       if (clr_valid && w >= clr_first && w <= clr_f + 256) begin
-        if (w >= clr_f + 250) fail("bench: command written at the end of a clear");
         if (op >= OP_INSERT && op <= OP_RAW_WRITE) rej_cur = 1;
         else fail("bench: command value with no operation written during a clear");
         return;
