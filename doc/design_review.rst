@@ -240,7 +240,7 @@ scripts.
        level's stash update, the clear start and the core reset.
      - ``make synth`` netlist with the clock of every flop traced; the
        idle-power script on a routed netlist.
-     - open
+     - closed (specification 7.1 lists every ungated group with its count)
    * - R18
      - Specification 7.1 argues that a response, a withdrawal or req of the
        AXI slave falls before its channel is released. s_axi_bvalid,
@@ -255,4 +255,5 @@ scripts.
      - Specification text; ``test=random`` runs and
        ``test=cfg_reset,cfg_reset_sweep`` take responses at the release edge
        on the RTL.
-     - open
+     - closed in the specification (7.1); the comment in the frozen RTL
+       keeps the old wording

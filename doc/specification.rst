@@ -479,7 +479,7 @@ Registers                                   Gate enable
 ==========================================  =========================================
 level datapath (H, A, S, E, C payload and   a lookup or a maintenance access in the
 capture, ECC and compare registers)         level (per level and stage group)
-stash entries, carry register               their write enables (per level)
+stash and carry data                        their write enables (per level)
 hash matrix rows, register file fields      their write enables
 exchange ack, command start, rejected flag  req or ack of the exchange
 lookup, hit and corrected counters          their count events (one gate each)
@@ -492,21 +492,28 @@ exchange address and direction              hand-over of an access
 AXI read data                               a read response
 request registers                           req_valid
 result registers                            merge-stage valid
-stage flags, reset registers                ungated
+reset registers (5)                         ungated
+stage flags busy, reading, cleared (62)     ungated
+other stage flags: SRAM enables,            ungated
+maintenance, read and error flags,
+rsp_valid (85)
+stash and carry valid bits (68)             ungated
 SRAM clock pins                             ungated; ce_in idles the macro
 ==========================================  =========================================
 
 Every enable is OR-ed with the domain's logic reset (section 6.2). The gates are the
 kit's integrated clock-gate cell behind lpm_clock_gate, whose test enable is
-scan_en. Level gates are placed at each level's centroid near the top of the
-clock tree. SRAM clock pins hang on the ungated branch of their level.
+scan_en. The counts of ungated flops are those of the synthesized netlist of
+the frozen RTL, 220 in all. Gates are placed with their logic, and a gate
+whose registers land early is delayed after the tree (section 8.4).
 
 An enable must be true at every edge at which one of its registers can
 change, and false in a block with no lookup, no command and no AXI access.
 STATUS.busy is low only in the insert engine's idle state, where nothing but a
 command start changes the engine's registers. A channel of the slave is held
 only while its ready is low, and a response, a withdrawal or req is raised only
-while a channel is held and falls before the channel is released. The exchange
+while a channel is held and falls no later than the edge at which the channel
+is released, where its ready is still low and the gate is open. The exchange
 flags of the register file change only while req or ack is high, and a command
 start falls at the edge after it rises, when ack is high.
 
