@@ -46,7 +46,7 @@ endef
 
 
 .PHONY: all flow tech synth floorplan pdn place scan cts grt route eco final gds place-check floorplan-check \
-        ir reports image image-route floorplan-check-bad place-check-bad signoff-early signoff \
+        ir place-reports image image-route floorplan-check-bad place-check-bad signoff-early signoff \
         ci ci-flow clean-flow FORCE
 
 all: flow
@@ -168,8 +168,9 @@ floorplan-check-bad: $(OUT_DIR)/5_scan.odb
 place-check-bad: $(OUT_DIR)/5_scan.odb
 	@tclsh flow/expect_failures.tcl place
 
-reports: $(OUT_DIR)/4_place.odb
-	$(call run_stage,reports,$(OPENROAD) flow/report.tcl)
+# timing of the placed block with scan_en held low, for the RTL
+place-reports: $(OUT_DIR)/4_place.odb
+	$(call run_stage,place-reports,$(OPENROAD) flow/report.tcl)
 
 ir: $(OUT_DIR)/4_place.odb
 	$(call run_stage,ir,$(OPENROAD) flow/ir.tcl)
@@ -213,7 +214,7 @@ $(OUT_DIR)/lpm_route.png: $(OUT_DIR)/8_final.odb flow/image.py
 # ------------------------------------------------------------------
 
 # The flow through placement, then its checks side by side, two threads each
-CHECKS := place-check floorplan-check floorplan-check-bad place-check-bad signoff-early reports
+CHECKS := place-check floorplan-check floorplan-check-bad place-check-bad signoff-early place-reports
 
 ci-flow: flow scan
 	$(MAKE) -j 5 FLOW_THREADS=2 SIGNOFF_JOBS=6 $(CHECKS)
@@ -253,7 +254,9 @@ scan-shift-bad: $(OUT_DIR)/5_scan.odb
 
 VIEWS_DIR   := build/views
 VIEW_STAMPS := $(VIEWS_DIR)/stamps
-VIEW_FILES  := $(VIEWS_DIR)/lpm.lef $(VIEWS_DIR)/lpm_SS.lib $(VIEWS_DIR)/lpm_TT.lib $(VIEWS_DIR)/lpm_FF.lib
+VIEW_FILES  := $(addprefix $(VIEWS_DIR)/,lpm.lef lpm_SS.lib lpm_TT.lib lpm_FF.lib lpm.gds lpm.v lpm_physical.v \
+                   lpm.spef lpm_func.sdc lpm_shift.sdc)
+VIEW_CHECKS := abstract netlist physical sdc_func sdc_shift gds
 
 # one thread a session, so that make -j 2 views runs two at once
 define run_view
@@ -268,14 +271,26 @@ define run_view
 	echo "[views] $(1) done in $$(( $$(date +%s) - start )) s"
 endef
 
+# the command that checks part $(1) of the views in folder $(2)
+view_check = $(if $(filter gds,$(1)), \
+    klayout -zz -r scripts/views/gds.py -rd folder=$(2) -rd lyp=$(PLATFORM)/KLayout/asap7.lyp, \
+    env VIEWS_DIR=$(VIEWS_DIR) VIEWS_STEP=check VIEWS_PART=$(1) VIEWS_CHECK=$(2) FLOW_THREADS=1 \
+        $(OPENROAD) flow/views.tcl)
+
 # The stamps hash the routed block's files without naming them as targets,
 # so that asking for a view never starts the flow.
-$(VIEW_STAMPS)/lef.sum: FORCE
+$(VIEW_STAMPS)/lef.sum $(VIEW_STAMPS)/netlist.sum: FORCE
 	@$(STAMP) $@ $(OUT_DIR)/8_final.odb flow/views.tcl flow/common.tcl
 
 $(VIEW_STAMPS)/lib.sum: FORCE
 	@$(STAMP) $@ $(OUT_DIR)/8_final.odb $(OUT_DIR)/8_final.spef flow/views.tcl flow/common.tcl $(SDC) \
 	    $(wildcard $(TECH_DIR)/lib/*.lib)
+
+$(VIEW_STAMPS)/gds.sum: FORCE
+	@$(STAMP) $@ $(OUT_DIR)/8_final.gds
+
+$(VIEW_STAMPS)/spef.sum: FORCE
+	@$(STAMP) $@ $(OUT_DIR)/8_final.spef
 
 $(VIEWS_DIR)/lpm.lef: $(VIEW_STAMPS)/lef.sum
 	$(call run_view,lef,VIEWS_STEP=lef)
@@ -289,25 +304,116 @@ $(VIEWS_DIR)/lpm_%.lib: $(VIEWS_DIR)/slews_%.tcl
 
 .SECONDARY: $(VIEWS_DIR)/slews_SS.tcl $(VIEWS_DIR)/slews_TT.tcl $(VIEWS_DIR)/slews_FF.tcl
 
-views: $(VIEW_FILES)
-	$(call run_view,check,VIEWS_STEP=check VIEWS_CHECK=$(VIEWS_DIR))
-	@sed -n '/^netlist:/,$$p' $(VIEWS_DIR)/logs/check.log
+$(VIEWS_DIR)/lpm.v $(VIEWS_DIR)/lpm_physical.v &: $(VIEW_STAMPS)/netlist.sum
+	$(call run_view,netlist,VIEWS_STEP=netlist)
 
-# the check must refuse every faulty copy and name the fault
+# one extraction serves every corner, since the kit has a single RC corner
+$(VIEWS_DIR)/lpm.spef: $(VIEW_STAMPS)/spef.sum
+	@cp $(OUT_DIR)/8_final.spef $@.tmp && mv $@.tmp $@
+
+$(VIEWS_DIR)/lpm.gds: $(VIEW_STAMPS)/gds.sum
+	@cp $(OUT_DIR)/8_final.gds $@.tmp && mv $@.tmp $@
+
+# with what check_setup gives for the project's SDC, for the check
+$(VIEWS_DIR)/lpm_%.sdc $(VIEWS_DIR)/reference/lpm_%.check_setup: $(VIEW_STAMPS)/lib.sum
+	$(call run_view,sdc_$*,VIEWS_STEP=sdc VIEWS_MODE=$*)
+
+# Every part is checked, side by side under make -j, and each records
+# its exit code; views fails after all of them if any failed.
+VIEW_CHECK_TARGETS := $(addprefix views-check-,$(VIEW_CHECKS))
+.PHONY: $(VIEW_CHECK_TARGETS)
+
+$(VIEW_CHECK_TARGETS): views-check-%: $(VIEW_FILES)
+	@mkdir -p $(VIEWS_DIR)/logs
+	@echo "[views] check $*"
+	@start=$$(date +%s); \
+	$(call view_check,$*,$(VIEWS_DIR)) > $(VIEWS_DIR)/logs/check_$*.log 2>&1; \
+	echo $$? > $(VIEWS_DIR)/logs/check_$*.code; \
+	echo "[views] check $* done in $$(( $$(date +%s) - start )) s"
+
+views: $(VIEW_CHECK_TARGETS)
+	@status=0; \
+	for part in $(VIEW_CHECKS); do \
+	    log=$(VIEWS_DIR)/logs/check_$$part.log; \
+	    grep -h '^check: \|^FAIL: ' $$log | sed 's/^check: //'; \
+	    if [ "$$(cat $(VIEWS_DIR)/logs/check_$$part.code)" != 0 ]; then \
+	        grep -q '^FAIL: ' $$log || tail -5 $$log; \
+	        echo "[views] check $$part failed, log in $$log"; status=1; \
+	    fi; \
+	done; \
+	exit $$status
+
+# The check must refuse every faulty copy and name the fault. Each case
+# is fault:part:word, the word being one that the FAIL line must hold.
+VIEW_FAULTS := port:abstract:rsp_hit supply:abstract:VSS empty:abstract:lpm_FF.lib pins:abstract:VDD \
+               filler:netlist:FILLER spef:netlist:rsp_hit physical:physical:lacks sdc:sdc_func:rsp_hit \
+               gds_layer:gds:M8 gds_top:gds:lpm_top
+
 views-bad: $(VIEW_FILES)
 	$(call run_view,damage,VIEWS_STEP=damage)
-	@for case in port:rsp_hit supply:VSS empty:lpm_FF.lib; do \
-	    fault=$${case%%:*}; name=$${case#*:}; log=$(VIEWS_DIR)/logs/check_bad_$$fault.log; \
-	    if env VIEWS_DIR=$(VIEWS_DIR) FLOW_THREADS=1 VIEWS_STEP=check VIEWS_CHECK=$(VIEWS_DIR)/bad_$$fault \
-	            $(OPENROAD) flow/views.tcl > $$log 2>&1; then \
-	        echo "[views] the check passed bad_$$fault, log in $$log"; exit 1; \
+	@klayout -zz -r scripts/views/gds.py -rd folder=$(VIEWS_DIR) -rd lyp=$(PLATFORM)/KLayout/asap7.lyp \
+	    -rd damage=1 > $(VIEWS_DIR)/logs/damage_gds.log 2>&1 || \
+	    { tail -5 $(VIEWS_DIR)/logs/damage_gds.log; exit 1; }
+	@status=0; \
+	for case in $(VIEW_FAULTS); do \
+	    fault=$${case%%:*}; rest=$${case#*:}; part=$${rest%%:*}; word=$${rest#*:}; \
+	    folder=$(VIEWS_DIR)/bad_$$fault; log=$(VIEWS_DIR)/logs/check_bad_$$fault.log; \
+	    start=$$(date +%s); \
+	    if [ $$part = gds ]; then \
+	        klayout -zz -r scripts/views/gds.py -rd folder=$$folder -rd lyp=$(PLATFORM)/KLayout/asap7.lyp \
+	            > $$log 2>&1; code=$$?; \
+	    else \
+	        env VIEWS_DIR=$(VIEWS_DIR) VIEWS_STEP=check VIEWS_PART=$$part VIEWS_CHECK=$$folder FLOW_THREADS=1 \
+	            $(OPENROAD) flow/views.tcl > $$log 2>&1; code=$$?; \
 	    fi; \
-	    if ! grep -q "^FAIL: .*$$name" $$log; then \
-	        echo "[views] the check failed on bad_$$fault without naming $$name, log in $$log"; exit 1; \
+	    seconds=$$(( $$(date +%s) - start )); \
+	    if [ $$code = 0 ]; then \
+	        echo "[views] the $$part check passed bad_$$fault, log in $$log"; status=1; \
+	    elif ! grep -q "^FAIL: .*$$word" $$log; then \
+	        echo "[views] the $$part check failed on bad_$$fault without naming $$word, log in $$log"; status=1; \
+	    else \
+	        echo "[views] bad_$$fault refused by the $$part check in $$seconds s:"; \
+	        grep "^FAIL: .*$$word" $$log | head -1; \
 	    fi; \
-	    grep "^FAIL: .*$$name" $$log | head -1; \
-	done
-	@echo "[views] the check refused every faulty copy"
+	done; \
+	if [ $$status = 0 ]; then echo "[views] the check refused every faulty copy"; fi; \
+	exit $$status
+
+# ------------------------------------------------------------------
+# Reports of the routed block
+# ------------------------------------------------------------------
+
+.PHONY: reports reports-bad
+
+# the default output folder of 'signoff run signoff/lpm.toml'
+SIGNOFF_DIR ?= build/signoff/lpm
+REPORTS_DIR := build/reports
+
+# Timing by mode and corner, the IR drop and pin currents of the sign-off
+# run, and the idle power summary, which is simulated again only when it
+# is missing or older than its inputs. The routed block is read as it
+# stands, so the target never starts the flow. Each report is made
+# whatever the others give, and any failure fails the target.
+reports:
+	@mkdir -p $(REPORTS_DIR)
+	@start=$$(date +%s); status=0; \
+	echo "[reports] timing"; \
+	env REPORTS_DIR=$(REPORTS_DIR) tclsh scripts/reports/timing.tcl || status=1; \
+	echo "[reports] ir"; \
+	python3 scripts/strap_currents.py --def $(OUT_DIR)/8_final.def --odb $(OUT_DIR)/8_final.odb \
+	    --signoff $(SIGNOFF_DIR) --out $(REPORTS_DIR)/ir.txt || status=1; \
+	echo "[reports] idle power"; \
+	env REPORTS_DIR=$(REPORTS_DIR) tclsh scripts/reports/idle_power.tcl || status=1; \
+	echo "[reports] done in $$(( $$(date +%s) - start )) s, reports in $(REPORTS_DIR)"; \
+	exit $$status
+
+reports-bad:
+	@status=0; \
+	tclsh scripts/reports/timing.tcl -bad || status=1; \
+	python3 scripts/strap_currents.py --def $(OUT_DIR)/8_final.def --odb $(OUT_DIR)/8_final.odb \
+	    --signoff $(SIGNOFF_DIR) --bad || status=1; \
+	tclsh scripts/reports/idle_power.tcl -bad || status=1; \
+	exit $$status
 
 # ------------------------------------------------------------------
 # Idle power
