@@ -192,6 +192,7 @@ signoff: $(OUT_DIR)/8_final.gds
 	$(MAKE) scan-shift || status=1; \
 	$(MAKE) idle-power || status=1; \
 	$(MAKE) views || status=1; \
+	$(MAKE) reports || status=1; \
 	exit $$status
 
 # ------------------------------------------------------------------
