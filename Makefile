@@ -185,8 +185,10 @@ signoff-early: $(OUT_DIR)/5_scan.odb
 
 # every group on the routed block, then the project's own scripts on it;
 # each runs whatever the others give, and any failure fails the target
+# SIGNOFF_ARGS=--record writes runs/signoff.csv after a change that moves the figures
+SIGNOFF_ARGS ?=
 signoff: $(OUT_DIR)/8_final.gds
-	signoff run signoff/lpm.toml -j $(SIGNOFF_JOBS); status=$$?; \
+	signoff run signoff/lpm.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); status=$$?; \
 	$(MAKE) floorplan-check CHECK_DB=$(OUT_DIR)/8_final.odb || status=1; \
 	$(MAKE) fourstate || status=1; \
 	$(MAKE) scan-shift || status=1; \
