@@ -16,8 +16,7 @@ views of section 6.
 
 The chip carries eight instances of lpm, each with its own copy of the route
 table. Every copy is loaded and maintained through its own instance's
-AXI4-Lite slave, and every instance answers with the same ID, so software
-tells them apart by address alone. No order holds between instances. The
+AXI4-Lite slave, at its own address range. No order holds between instances. The
 same insert written to all eight takes effect in each at its own write edge
 (interface specification, section 5.1), so lookups in different instances can
 see old and new entries for a while. Each instance draws the supply current of
@@ -177,27 +176,33 @@ timed against an input that changes right at the clock edge.
 6. Hand-off Views
 =================
 
-The routed block is handed over as the files below. ``make final`` writes
-the database, DEF, netlist and parasitics, ``make gds`` the layout, and
-``make views`` the abstract and timing views, which it then checks (section
-6.5).
+The routed block is handed over as the files below, which ``make views``
+writes into build/views from the routed database and then checks (section
+6.5). ``make reports`` writes the block's timing, IR and idle-power reports
+into build/reports.
 
-==========================  ==================================  ============
-File                        Content                             Target
-==========================  ==================================  ============
-build/flow/8_final.odb      routed database with fill           make final
-build/flow/8_final.def      routed block                        make final
-build/flow/8_final.v        netlist                             make final
-build/flow/8_final.spef     parasitics, one extraction          make final
-build/flow/8_final.gds      layout                              make gds
-build/views/lpm.lef         abstract LEF                        make views
-build/views/lpm_SS.lib      Liberty timing view, SS             make views
-build/views/lpm_TT.lib      Liberty timing view, TT             make views
-build/views/lpm_FF.lib      Liberty timing view, FF             make views
-constraints/lpm_func.sdc    func mode, sourcing lpm_common.sdc  (source)
-constraints/lpm_shift.sdc   shift mode, sourcing                (source)
-                            lpm_common.sdc
-==========================  ==================================  ============
+==========================  ============================================
+File                        Content
+==========================  ============================================
+lpm.gds                     layout with fill, no layer above M7
+lpm.lef                     abstract LEF
+lpm_SS.lib                  Liberty timing view, SS
+lpm_TT.lib                  Liberty timing view, TT
+lpm_FF.lib                  Liberty timing view, FF
+lpm.v                       routed netlist without physical cells
+lpm_physical.v              routed netlist with fill, taps and supplies
+lpm.spef                    parasitics, one extraction for every corner
+lpm_func.sdc                func mode constraints, written with the
+                            routed block's propagated clocks
+lpm_shift.sdc               shift mode constraints, likewise
+==========================  ============================================
+
+The kit's extraction rules define a single RC corner, so one extraction serves
+SS, TT and FF, each reading it with ``read_spef -corner``. The SDC of each mode
+is written by ``write_sdc`` from the routed block, so its port budgets refer to
+the register that sign-off chooses as reference (``-reference_pin``). Drivers
+and loads are left out, for the reason given in section 6.3, and times are in
+ps.
 
 6.1 Abstract LEF
 ----------------

@@ -1,0 +1,68 @@
+.. ------------------------------------------------------------------
+.. closure.rst   Runs 30 to 33, the closure rebuild and its sign-off
+.. ------------------------------------------------------------------
+
+==========================================================
+Runs 30 to 33: Closure Rebuild from Synthesis to Sign-off
+==========================================================
+
+The block of runs 19 to 23 left setup, hold, port skew, idle power, the
+end-fed grid and one floorplan rule open. Every fix that could be justified
+went into one rebuild from synthesis with ``make gds`` (eight threads up to
+global route, twelve for both routing stages): the clock enables of the
+register file, insert engine and AXI slave (RTL frozen again at b467e36), the
+grid fed at the M7 strap ends and resized (run 26), the clock tree without
+dummy loads and with early gates delayed (run 28), port registers measured at
+each corner against its own mean, repair margins at global route from the
+shift that detailed routing caused in run 20 (40 ps setup, 15 ps hold at SS,
+TT and FF), and the extraction of the ECO in a session of its own (run 27).
+
+1. Synthesis to Global Route (Run 30)
+=====================================
+
+Synthesis gave 37,029 cells and 17,131.9 um2 with the macros, a starting
+utilization of 53.0% on the frozen outline. The table below follows the block
+through the stages, with run 19's figures for the same stages beside them.
+
+=====================  =================  =================  ===============
+Stage                  WNS / hold (ps)    Cells              Area (um2)
+                       run 19 -> run 30   run 19 -> run 30   run 19 -> 30
+=====================  =================  =================  ===============
+placement              +26.3 / -9.2 ->    38,566 -> 38,452   7,208.7 ->
+                       +26.4 / -9.2                          7,210.7
+clock tree and repair  +20.0 / +9.6 ->    43,109 -> 41,469   7,817.4 ->
+                       +19.2 / +9.6                          7,662.9
+global route, after    +20.2 / +5.4 ->    43,467 -> 42,857   7,846.1 ->
+repair                 +38.2 / +14.2                         7,771.5
+=====================  =================  =================  ===============
+
+WNS is core_clk setup at SS and hold the worst at FF. The tree took 1,395
+clock buffers and no dummy loads (run 19: 1,379 and 642). The gate step
+added 15 buffers ahead of 9 early gates, among them the write-data gates of
+all four levels, which were 33 to 65 ps ahead of the mean at SS, and no port
+register was more than 40 ps from its clock's mean, so the port step added
+none. The cfg_clk tree took 13 root buffers to come within 3.5 ps of core_clk
+at the exchange registers. Hold repair at the tree added 1,444 buffers (run
+19: 2,370). Global route ended with no overflow, using 2.7% of the M7 and
+11.7% of the M5 capacity for signals with the new grid. Its repair kept 38.2
+ps of setup and 14.2 ps of hold and added 1,304 hold buffers.
+
+The clock report of the tree (``make clock-report STAGE=6_cts``, placement
+parasitics) gives the register latencies below (ps), midway between early and
+late as the port budgets measure them.
+
+======  ========  =====  =====  =====  =====  =====================
+Corner  Clock     Min    Mean   Max    Skew   Port registers, worst
+======  ========  =====  =====  =====  =====  =====================
+SS      core_clk  310.7  344.5  387.3  76.6   -25.1 / +23.2
+TT      core_clk  232.8  256.0  286.2  53.4   -19.0 / +16.3
+FF      core_clk  187.5  205.7  229.1  41.6   -15.3 / +12.4
+SS      cfg_clk   373.0  380.2  383.9  11.0   -7.3 / +3.7
+======  ========  =====  =====  =====  =====  =====================
+
+On the routed block of run 24, the last in the build folder, the same report
+gave a core_clk skew of 135.3 ps at SS (95 ps at TT, 73 ps at FF), and sign-off
+found a port register 53.9 ps ahead of the mean on the block of run 21. The
+figures above are on placement parasitics, before routing. The SRAM clock pins are now the
+earliest group (31.5 ps ahead of the mean at SS), and the hash registers of
+level 4 the latest (19.6 ps behind).
