@@ -323,8 +323,13 @@ of the routed netlist. Its nominal voltage and temperature must be those of
 the kit's library of the same corner. Every port bit except the seven of
 section 6.2 must have an arc, and every clock-to-output and insertion delay
 must grow from FF to TT to SS. The LEF must have every port bit of the netlist
-with its direction on M4 or M5, VDD and VSS on M7 only, the die size of the
-DEF, and an obstruction on each layer from M1 to M7. ``make views-bad`` makes
-three faulty copies (a Liberty view without rsp_hit, a LEF without VSS, an
-empty FF view) and passes only when the check refuses each of them and names
-the fault.
+with its direction on M4 or M5, VDD and VSS on M7 only with every supply shape
+on the north or south die edge, the die size of the DEF, and an obstruction on
+each layer from M1 to M7. Each netlist must read back and link, the logical
+one with no fill or tap cell, and the SPEF must annotate it. Each SDC must read
+back against the netlist, and the GDS must have the top cell lpm and no layer
+above M7. ``make views-bad`` makes ten faulty copies (a port, a supply or a
+Liberty view missing, a supply pin off the edges, fill in the logical netlist,
+a net missing from the SPEF, a physical netlist without supplies, a port
+missing from the SDC, an M8 shape and a wrong top cell in the GDS) and passes
+only when the check refuses each of them and names the fault.
