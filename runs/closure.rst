@@ -66,3 +66,28 @@ found a port register 53.9 ps ahead of the mean on the block of run 21. The
 figures above are on placement parasitics, before routing. The SRAM clock pins are now the
 earliest group (31.5 ps ahead of the mean at SS), and the hash registers of
 level 4 the latest (19.6 ps behind).
+
+2. Detailed Route (Run 31)
+==========================
+
+Detailed route took 5,385 s on twelve threads. It was down to 30 markers after
+the seventh pass and cleared the last two near its 64th, ending with no
+router marker. On the extracted parasitics, read in the ECO stage before any
+change, the block had the slack below (ps), with run 20's figures beside it.
+
+======  ================  ===============
+Corner  Setup             Hold
+        run 20 -> 31      run 20 -> 31
+======  ================  ===============
+SS      -1.9 -> +2.8      -8.9 -> -6.9
+TT      +152.0 -> +164.9  -7.8 -> -5.2
+FF      +221.7 -> +234.6  -7.5 -> -3.0
+======  ================  ===============
+
+Detailed routing took 35 ps of setup slack at SS from the global-route figure
+(38.2 to 2.8 ps), more than the 22 ps of run 20, and 17 ps of hold at FF
+(14.2 to -3.0 ps), more than the 13 ps of run 20. The margins of 40 ps and 15
+ps were therefore just enough for setup and short by a few ps for hold, at
+one endpoint at SS and TT and two at FF. Extraction also found 41 pins over
+the 320 ps slew limit at SS (worst 392.9 ps, at u_probe_l3.s_payload[29]),
+all on nets whose global-route estimate had passed.
