@@ -25,7 +25,8 @@ and 25 tried a further stage that was withdrawn. From run
 16 on, the hold figure is the worst of the three corners. Runs 26 to 29 were
 trials on the blocks of runs 19 and 20 with scratch copies of the flow's
 scripts, and decided the grid, the ECO routing, the clock tree and the
-floorplan rule level_logic of the closure rebuild.
+floorplan rule level_logic of the closure rebuild. Runs 30 and 31 rebuilt
+the block from the RTL of commit b467e36 with the flow of commit a1ddcd0.
 
 ===  ==========================================  ========  ========  =========  ========  ===  ==========  ===============  =================
 Run  Stage                                       WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  Area (um2)  Cells            Record
@@ -59,4 +60,6 @@ Run  Stage                                       WNS (ps)  TNS (ps)  Hold (ps)  
 27   ECO routing of the changed nets, stopped                                                                               eco_incremental.rst
 28   clock tree trials and gate balancing                                                                                   clock_tree.rst
 29   level registers held below their SRAMs                                                                                 level_logic.rst
+30   closure rebuild, synthesis to global route  +38.2     0         +14.2      0              7,771.5     37,029 / 42,857  closure.rst
+31   closure rebuild, detailed route             +2.8      0         -6.9       0         0                                 closure.rst
 ===  ==========================================  ========  ========  =========  ========  ===  ==========  ===============  =================
