@@ -91,3 +91,45 @@ ps were therefore just enough for setup and short by a few ps for hold, at
 one endpoint at SS and TT and two at FF. Extraction also found 41 pins over
 the 320 ps slew limit at SS (worst 392.9 ps, at u_probe_l3.s_payload[29]),
 all on nets whose global-route estimate had passed.
+
+3. Idle Power on the Routed Netlist (Run 32)
+============================================
+
+``make idle-power`` ran on the netlist and extracted parasitics of run 31,
+written from the routed database before the ECO stage, since the ECO's new
+detailed route was still running. The ECO adds 64 buffers and resizes 40
+cells of 42,900, so the figures should move little on the final block. The
+lines below are the script's own.
+
+::
+
+    corner run        test      window ns     annotated  total mW  macros mW  cells mW
+    SS     sustained  workload  6571-14572       100.0%    37.747     22.551    15.196
+    SS     idle       idle      2067-10067       100.0%    24.775     22.551     2.224
+    FF     sustained  workload  6571-14572       100.0%    46.454     22.551    23.903
+    FF     idle       idle      2067-10067       100.0%    25.261     22.551     2.709
+
+    PASS SS idle: 2.224 mW of standard cells is 14.6% of 15.196 mW sustained, limit 15%
+    PASS FF idle: 2.709 mW of standard cells is 11.3% of 23.903 mW sustained, limit 15%
+
+The table below compares the idle power at SS by part with run 18 (mW).
+
+==============================  ============  ============
+Part                            Run 18        Run 32
+==============================  ============  ============
+clock tree above the gates      1.355 (182)   1.162 (181)
+flops on ungated clocks         0.566 (580)   0.236 (220)
+clock dummy loads               0.272 (639)   none
+SRAM clock branches             0.165         0.157
+gated flops                     0.269         0.284
+other cells and gates           0.396         0.383
+all standard cells              3.024         2.224
+==============================  ============  ============
+
+The clock enables took 360 flops off the ungated clocks and the tree has no
+dummy loads, which together took 0.8 mW. The ratio at SS is 14.6%, within the
+limit by 0.4 points. The largest part left is the ungated trunk of the tree
+(181 buffers, 1.16 mW at SS). It holds 74 BUFx12 latency buffers that the tree
+builder inserted to balance the gated branches, five of which are among the
+ten cells with the highest idle power. Smaller buffers there are the next
+lever, if the margin at SS must grow.
