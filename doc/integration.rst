@@ -62,34 +62,24 @@ strap's current to the other end and raises the drop near it.
 2.2 Currents and Drop
 ---------------------
 
-The table below gives the current that the pins of each edge carry at the SS
-corner with the bench's workload, in the sign-off IR run
-@@FIG(run of the sign-off IR figures). The SRAMs are counted at the fixed 4 mW
-each of the specification's limits, so every figure here is an estimate. The
-current of the SRAMs enters next to the macros, which stand along the north
-edge, so the north pins carry more than the south ones. The current of every
-pin is listed in the IR report of ``make reports``.
+The current of every pin, at the SS corner with the bench's workload, is
+listed in the IR report of ``make reports``, which reads it from the sign-off
+IR run. The current of the SRAMs enters next to the macros, which stand along
+the north edge, so the north pins are expected to carry more than the south
+ones. The SRAMs
+are counted at the fixed 4 mW each of the specification's limits, so every
+current and drop figure is an estimate. Each net draws about 104 mA in all
+(103.7 mA in run 22, on the previous block).
 
-=====  =====  ==========================================
-Net    Edge   Current of all pins on the edge (mA)
-=====  =====  ==========================================
-VDD    north  @@FIG(VDD current at the north pins, mA)
-VDD    south  @@FIG(VDD current at the south pins, mA)
-VSS    north  @@FIG(VSS current at the north pins, mA)
-VSS    south  @@FIG(VSS current at the south pins, mA)
-=====  =====  ==========================================
+The grid was sized for about 2.0% of drop with this feed (block
+specification, section 8.5). The flow's own analysis of the rebuilt block at
+placement, with every pin held at the supply and a default activity, gives
+4.39% (VDD) and 4.36% (VSS) in run 30, which by the ratio between the flow's
+figure and sign-off's in run 17 is about 1.7% at sign-off. Sign-off IR has
+not yet run on the rebuilt block.
 
-The largest current of a single pin is
-@@FIG(largest pin current, mA) mA, at the
-@@FIG(net, edge and x of the pin with the largest current).
-
-With every pin held at the supply, sign-off gives a static drop of
-@@FIG(static drop of VDD at SS, %) (VDD) and
-@@FIG(static drop of VSS at SS, %) (VSS), against the specification's limit
-of 2.5%. The grid was sized for about 2.0% with this feed (block
-specification, section 8.5), and the grid trials of run 26 estimated about
-1.8%. The top level's own drop, from its supply to the block's pins, adds to
-the block's, so the chip's budget for that drop is its total budget less the
+The top level's own drop, from its supply to the block's pins, adds to the
+block's, so the chip's budget for that drop is its total budget less the
 block's figure.
 
 3. Signal Pins
@@ -126,11 +116,8 @@ paths lie inside the block and have no arc in the Liberty views, so the top
 level must deliver both clocks to the block's ports with the same delay from
 their common source. A difference between the two takes that much from the
 setup slack of the crossing paths in one direction and from their hold slack
-in the other. The worst slack of the crossing paths is
-@@FIG(worst setup slack of the paths between core_clk and cfg_clk at SS, ps) ps
-at setup and
-@@FIG(worst hold slack of the paths between core_clk and cfg_clk, ps) ps at
-hold, the latter the worst of the three corners.
+in the other. The crossing paths are timed as synchronous paths of one core_clk period,
+and their slack is in the timing report of ``make reports``.
 
 core_rst_n and cfg_rst_n are synchronous and active low. Each must come from
 a flop of the chip's reset unit clocked by its own clock, and is registered at

@@ -14,9 +14,9 @@ of a data-center switch. It accepts one lookup per core_clk cycle and returns
 each result exactly 22 cycles later. It is closed at 1.0 GHz at the SS corner
 (0.63 V, 100 C) of ASAP7 with the metal stack reduced to M1 to M7. The block is
 one flat level named ``lpm`` with eight ``fakeram_256x128`` SRAMs. At
-STASH_DEPTH 16, the top of its range, it has about @@FIG(placed cells) placed
-standard cells, where the previous block had 43,514 (run 22), against the
-requirements' figure of about 50,000. Cells added only to reach that count
+STASH_DEPTH 16, the top of its range, it has about 43,000 placed standard
+cells (42,857 after global route in run 30, 43,514 on the previous block in
+run 22), against the requirements' figure of about 50,000. Cells added only to reach that count
 would do no work and would cost leakage and room in the fixed outline, so none
 are added (section 9).
 
@@ -751,10 +751,8 @@ clock tree and routing are built. Nothing is added to reach the size.
 
 The routed block of run 22 had 43,514 placed cells, of them 2,021 clock
 buffers and 2,710 hold buffers, and the block rebuilt with the clock enables
-of section 7.1 has @@FIG(placed cells), of them
-@@FIG(clock buffers of the rebuilt block) clock buffers and
-@@FIG(hold buffers of the rebuilt block) hold buffers
-(run @@FIG(run of the rebuilt block's cell counts)).
+of section 7.1 has 42,857 after global route, of them 1,395 clock buffers and
+2,748 hold buffers (run 30).
 
 10. Verification
 ================

@@ -44,7 +44,10 @@ register was more than 40 ps from its clock's mean, so the port step added
 none. The cfg_clk tree took 13 root buffers to come within 3.5 ps of core_clk
 at the exchange registers. Hold repair at the tree added 1,444 buffers (run
 19: 2,370). Global route ended with no overflow, using 2.7% of the M7 and
-11.7% of the M5 capacity for signals with the new grid. Its repair kept 38.2
+11.7% of the M5 capacity for signals with the new grid. The flow's IR
+estimate of the placed block (``make ir``, every strap-end pin held at the
+supply, default activity) gave 4.39% (VDD) and 4.36% (VSS), about 1.7% at
+sign-off by the ratio of run 17. Its repair kept 38.2
 ps of setup and 14.2 ps of hold and added 1,304 hold buffers.
 
 The clock report of the tree (``make clock-report STAGE=6_cts``, placement
