@@ -136,3 +136,23 @@ limit by 0.4 points. The largest part left is the ungated trunk of the tree
 builder inserted to balance the gated branches, five of which are among the
 ten cells with the highest idle power. Smaller buffers there are the next
 lever, if the margin at SS must grow.
+
+4. Tests on the Frozen RTL (Run 33)
+===================================
+
+``.ci/run`` on a clean clone of commit d3a41a2 (the frozen RTL of b467e36 with
+the bench tests of the review) passed in 1,136 s, while detailed routing of run
+31 ran beside it. Its sign-off part gave the lines below.
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 11 s
+    PASS  bench        16 of 16 items passed, 69 s
+    PASS  coverage     3 of 3 items passed, 78 s
+    PASS  mutants      2 of 2 items passed, 252 s
+
+The bench gave 1000 Mlookups/s and a latency of 22 cycles, coverage 100% of
+lines and branches, and the mutants 93.3% of all and 100% of control. The
+flow's part placed and stitched the block, and the floorplan check, its 14 bad
+inputs, the place check and its 4, and the early sign-off passed.

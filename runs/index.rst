@@ -63,4 +63,5 @@ Run  Stage                                       WNS (ps)  TNS (ps)  Hold (ps)  
 30   closure rebuild, synthesis to global route  +38.2     0         +14.2      0              7,771.5     37,029 / 42,857  closure.rst
 31   closure rebuild, detailed route             +2.8      0         -6.9       0         0                                 closure.rst
 32   idle over sustained power, run 31 netlist                                                                              closure.rst
+33   make ci on a clean clone of d3a41a2         +26.4     0         -9.2                      7,210.7     37,029 / 38,452  closure.rst
 ===  ==========================================  ========  ========  =========  ========  ===  ==========  ===============  =================

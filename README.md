@@ -11,96 +11,92 @@ reduced to M1-M7.
 
 ![Routed lpm block with fill](doc/lpm_route.png)
 
-The picture is the routed block of `make gds` at the flow of commit 001a464
-(runs 19 to 21): the eight SRAMs along the north edge in mirrored pairs around
-four 20 um pin channels, the M7 supply straps, and the standard cells and fill
-below. The placed block of the first build is in doc/lpm_place.png.
+The picture is the routed block of runs 19 to 21 (`make image-route` at the
+flow of commit 001a464), the block before the closure rebuild: the eight SRAMs
+along the north edge in mirrored pairs around four 20 um pin channels, the M7
+supply straps, and the standard cells and fill below. The rebuilt block has
+the same outline and macro row, with M7 straps every 2.7 um running to the
+north and south edges.
 
 ## Status
 
 The design is not signed off. The last complete run of `signoff run
-signoff/lpm.toml` (run 22, on the block of commit 001a464, recorded into
-runs/signoff.csv) ends in SIGNOFF FAIL: 25 checks pass, slack is open under
-its pending rows, clocks fails on one port register, and electrical fails only
-because two pending rows had gone stale. Run 23 repeats electrical, slack,
-clocks and record with signoff/pending brought up to date: electrical and
-record pass, slack and clocks are open under their rows. Across the two runs
-26 checks pass and 2 are open (runs/signoff_rebuilt.rst). The RTL is frozen at commit a8b2e8b, with the
-outline below.
+signoff/lpm.toml` is run 22, on the previous block (commit 001a464), and ended
+with 26 checks passed and slack and clocks open under pending rows
+(runs/signoff_rebuilt.rst). That block's misses were fixed at their causes and
+the block was rebuilt from synthesis (runs 30 and 31, RTL of commit b467e36,
+flow of commit a1ddcd0). At this commit the rebuilt block has been routed with
+no router marker, and its ECO stage, final views and sign-off have not
+finished, so the figures of the rebuilt block below come from the flow's own
+reports and scripts, not from sign-off.
 
-Closed, each with its run:
+What changed, each with its run:
 
-- RTL, testbench and model: the bench's twelve runs pass on the RTL and on the
-  synthesized and routed netlists from random and all-ones starts (bench and
-  gatesim, run 22). Coverage is 100% of lines and branches, and the mutants
-  are caught at 93% of all and 100% of control (run 22; both in `make ci`).
-- Logic: the routed netlist is proved equal to the synthesized one (equiv)
-  and, register by register, to the RTL (rtl), both in run 22. rtl failed in
-  run 16 until synthesis stopped recoding the insert engine's state machines.
-- Layout: DRC, routing (no router marker, no open or short), LVS (metal traced
-  to the cells' pins, since ASAP7 has no device deck), grid, placement,
-  macros, parasitics and corners pass (run 22).
-- Electrical: no pin over the slew limit and a buffer on every input
-  (electrical, run 22; its two failed items are the stale pending rows).
-- Power and IR: 65.3 mW at SS on the bench's workload, static drop 0.74%
-  with the whole M7 straps as supply pins (run 22). Power and IR include the
-  SRAMs at the specification's fixed 4 mW each, so they are estimates.
-- The project's own scripts on the routed block: the floorplan check (13
-  rules pass; level_logic is open, see below), the four-state reset check,
-  the scan shift simulation through all 16 chains of the routed netlist, and
-  the hand-off views (abstract LEF, Liberty at SS, TT and FF) with their check.
-  Each is seen to fail on its bad inputs (`-bad` targets).
+- Clock enables for the register file, the insert engine and the AXI slave
+  took 360 flops off ungated clocks (RTL frozen again at b467e36, same
+  outline). The bench, coverage (100%) and mutants (93.3%) pass on it (run
+  33), and a review of the change found no fault in the logic (design review
+  R17 and R18, both wording).
+- The grid is fed only at the ends of its M7 straps, the only place a top
+  level without M8 can reach, and was resized for it: M7 straps every 2.7 um,
+  M5 straps of 0.408 um (run 26, specification 8.5).
+- The clock tree is built without dummy loads, and gates whose registers land
+  early are delayed, which took the core_clk skew at the tree from about 145
+  to 77 ps at SS (runs 28 and 30). Port registers are measured at every corner
+  against its own mean, as the port budgets are.
+- The ECO stage reads a SPEF from a session of its own, because extraction
+  drops the router's patches; that was the cause of the 7 shapes missing at
+  LVS in run 25 (run 27).
+- The floorplan rule level_logic holds the probe registers alone, because
+  groups that held the stash and hash registers took their area from every
+  other cell (run 29).
 
-Open (each with its figure in signoff/pending or the floorplan open list):
+Open at this commit:
 
-- Setup -0.8 ps at SS on one cfg-to-core read path, and hold -10.9 ps at FF
-  (-0.8 ps at SS) on two paths, both new after the ECO routed the block again.
-  A stage of threshold swaps after the ECO met setup and the port skew below,
-  but its GDS lost 7 shapes at LVS, so it was withdrawn (runs 24 and 25).
-- Port skew: one scan-end register, u_write_l4.wdata[127], is clocked 53.9 ps
-  before the mean core_clk arrival at SS, against 50 ps. The flow measured
-  its port registers at the fast corner only.
-- Idle power: 19.2% of the sustained standard-cell power at SS and 16.0% at
-  FF, against 15% (`make idle-power` on run 22's netlist, runs/idle_power.rst
-  for the cause). The fix needs an RTL change to the clock gating.
-- End-fed grid: with the M7 straps fed only at both ends, sign-off IR gives
-  5.22% (VDD) and 5.35% (VSS) against 2.5% (run 17, design review R13).
-- The level registers do not all sit below their own SRAM pair (floorplan
-  rule level_logic, listed in scripts/floorplan_open.txt).
+- Setup and hold after detailed routing, before the ECO: setup +2.8 ps at SS,
+  hold -6.9 ps (SS), -5.2 ps (TT), -3.0 ps (FF), and 41 pins over the slew
+  limit (run 31). Detailed routing took 35 ps of setup and 17 ps of hold from
+  the global-route figures. The ECO stage repairs them and routes the block
+  again; its result and the sign-off of the rebuilt block are the next work.
+- The sign-off figures of the rebuilt block (IR with the strap-end feed, port
+  skew, DRC, LVS, equivalence, power) are not measured yet. signoff/pending
+  still holds the rows of run 22.
+- Idle power passes on the routed netlist before the ECO, at 14.6% (SS) and
+  11.3% (FF) against 15% (run 32), and has to be measured on the final block.
 - The locked limits plan 100,000 cells, twice the requirements' 50,000. The
-  block has 43,514 placed cells (taps excluded) at STASH_DEPTH 16, the top of
-  its range (runs/stash_depth.rst).
+  block has about 43,000 placed cells at STASH_DEPTH 16, the top of its range
+  (run 4).
 
 ## Targets
 
+The table gives each target of the specification against the measured result.
+Figures that include the SRAMs rest on the kit's typical-only SRAM view and are
+estimates.
+
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Lookup rate | at least 1000 Mlookups/s | 1000 | 22, bench `test=workload` | 001a464 |
-| Latency | at most 23 cycles | 22 | 22, bench `test=workload` | 001a464 |
-| core_clk setup, SS | 0 or better | -0.8 ps, 1 endpoint | 22 | 001a464 |
-| Hold, every corner | 0 or better | -10.9 ps (FF), -6.5 ps (TT), -0.8 ps (SS) | 22 | 001a464 |
-| Port skew, SS | at most 50 ps | 53.9 ps | 22 | 001a464 |
-| Clock skew | | 135.3 ps | 22 | 001a464 |
-| Slew and port buffers | every pin, every input | pass | 22 | 001a464 |
-| DRC, routing, LVS | no violation | pass | 22 | 001a464 |
-| Cells | about 50,000 | 43,514 placed, taps excluded | 22 | 001a464 |
-| Outline | 1.4:1 at 53% | core 213.948 x 151.2 um (32,348.9 um2), aspect 1.415, 53.0%; die 222.588 x 159.84 um, die_area_um2 35578 | 16, 22 | a8b2e8b (RTL) |
-| SLVT share | at most 28% of cells | 0.8% at placement | 19 | 001a464 |
-| Static IR drop, SS | at most 2.5% | 0.74% (whole straps); 5.22% / 5.35% fed at the strap ends | 22; 17 | 001a464; b694d79 |
-| Power, SS | | 65.3 mW (estimate) | 22 | 001a464 |
-| Idle power | at most 15% of workload | 19.2% (SS), 16.0% (FF) | `make idle-power` on 22's netlist | 001a464 |
-| Coverage | 90% of lines and branches | 100%, 100% | 22 | 001a464 |
-| Mutants | 85% of all, 70% of control | 93%, 100% | 22 | 001a464 |
-
-The SRAM has only a typical-corner view in the kit, so every timing and power
-figure that includes the macros is an estimate.
+| Lookup rate | at least 1000 Mlookups/s | 1000 | 33, bench `test=workload` | d3a41a2 |
+| Latency | at most 23 cycles | 22 | 33, bench `test=workload` | d3a41a2 |
+| core_clk setup, SS | 0 or better | +2.8 ps after detailed route, before the ECO | 31 | a1ddcd0 |
+| Hold, every corner | 0 or better | -6.9 ps (SS), -5.2 ps (TT), -3.0 ps (FF) before the ECO | 31 | a1ddcd0 |
+| Port skew | at most 50 ps | 25.1 ps at SS after the tree, placement parasitics | 30 | a1ddcd0 |
+| Clock skew, core_clk | | 76.6 ps at SS after the tree (135.3 ps on the previous block) | 30 | a1ddcd0 |
+| Slew | every pin | 41 pins over 320 ps before the ECO | 31 | a1ddcd0 |
+| DRC, routing, LVS | no violation | no router marker; sign-off not run on the rebuilt block | 31 | a1ddcd0 |
+| Cells | about 50,000 | 42,857 after global route, taps excluded | 30 | a1ddcd0 |
+| Outline | 1.4:1 at 53% | core 213.948 x 151.2 um, aspect 1.415, 53.0%; die_area_um2 35578 | 16, 22 | a8b2e8b, b467e36 (RTL) |
+| SLVT share | at most 28% of cells | 1.7% after global route | 30 | a1ddcd0 |
+| Static IR drop, SS | at most 2.5% | about 1.7% (estimate from the flow's 4.39%, strap-end feed) | 30 | a1ddcd0 |
+| Idle power | at most 15% of workload | 14.6% (SS), 11.3% (FF), before the ECO | 32 | a1ddcd0 |
+| Coverage | 90% of lines and branches | 100%, 100% | 33 | d3a41a2 |
+| Mutants | 85% of all, 70% of control | 93.3%, 100% | 33 | d3a41a2 |
 
 ## Building and testing
 
 The project needs these tools on the PATH: `signoff` (the sign-off command,
 which judges every result), `yosys` with `read_slang`, `openroad`, `sta`,
-`verilator`, `iverilog`, `klayout`, GNU make, Tcl and Python 3, and the ASAP7 platform of
-OpenROAD-flow-scripts in `$FLOW_HOME` (default `/opt/orfs/flow`).
+`verilator`, `iverilog`, `klayout`, GNU make, Tcl and Python 3, and the ASAP7
+platform of OpenROAD-flow-scripts in `$FLOW_HOME` (default `/opt/orfs/flow`).
 
 The test command is
 
@@ -109,30 +105,56 @@ The test command is
 It runs `signoff run signoff/lpm.toml --only
 lock,design,bench,coverage,mutants`, then the flow through placement and scan
 stitching from an empty build folder with its checks: the place check, the
-floorplan check and its bad inputs, and `signoff run signoff/lpm.toml --early`
-on the stitched database. It took 907 s on a clean clone of commit 757371a.
-`.ci/run` installs what it needs and calls it.
+floorplan check and its bad inputs, the placed timing report, and `signoff run
+signoff/lpm.toml --early` on the stitched database. It took 1,136 s on
+a clean clone of commit d3a41a2 (run 33). `.ci/run` installs what it needs and
+calls it.
 
 `make signoff` builds everything from a clean checkout to GDS (about three
-hours on eight threads, most of it the two detailed routes), then runs `signoff
-run signoff/lpm.toml` and the project's own scripts on the routed block: the
-floorplan check, `make fourstate`, `make scan-shift`, `make idle-power` and
-`make views`. It is outside CI. The flow's stages are synthesis, floorplan,
-grid, placement, scan, clock tree, global route, detailed route, ECO (repair
-on extracted parasitics at SS, TT and FF, and routing again after any added or
-resized cell), final and GDS. Detailed route runs on eight threads and the
-ECO stage on fourteen, the counts of runs 20 and 21, since the router repeats
-its result only at the same thread count. Other targets: `make flow`, `make gds`, `make
-views`, `make reports`, `make ir`, `make ir-ends`, `make image`, `make
-image-route`, `make fourstate`, `make scan-shift`, `make idle-power` and their
-`-bad` forms. Every stage saves its database under `build/flow` and is redone
-only when the content of its inputs changes.
+hours, most of it the two detailed routes), then runs `signoff run
+signoff/lpm.toml` and the project's own scripts on the routed block: the
+floorplan check, `make fourstate`, `make scan-shift`, `make idle-power`, `make
+views` and `make reports`. It is outside CI. `make signoff SIGNOFF_ARGS=--record`
+also writes runs/signoff.csv. The flow's stages are synthesis, floorplan,
+grid, placement, scan, clock tree, global route, detailed route, ECO
+(extraction in a session of its own, then repair on the extracted parasitics
+at SS, TT and FF, and a new detailed route after any added or resized cell),
+final and GDS. Both routing stages run on twelve threads, pinned in the
+Makefile, since the router repeats its result only at the same thread count.
+Every stage saves its database under `build/flow` and is redone only when the
+content of its inputs changes.
+
+Other targets: `make flow`, `make gds`, `make ir` (the flow's IR estimate fed at
+the block pins), `make image`, `make image-route`, `make clock-report`
+(insertion delay and skew by sink group at SS, TT and FF), `make
+place-reports`, `make fourstate`, `make scan-shift`, `make idle-power`, and the
+`-bad` form of each own check, which must see each bad input fail.
 
 Only SIGNOFF PASS from `signoff` is a sign-off. The project's own scripts
-measure what the command does not, and none of them tests, wraps or repeats
-its checks.
+measure what the command does not, and none of them tests, wraps or repeats its
+checks. The block is flat, so flat timing across a hierarchy does not apply to
+it.
 
-The block is flat, so flat timing across a hierarchy does not apply to it.
+## Hand-off views
+
+`make views` builds each view from the routed block into `build/views` and
+checks it. `make reports` writes the routed block's reports into
+`build/reports`.
+
+| View | File |
+|---|---|
+| layout with fill, no layer above M7 | lpm.gds |
+| abstract: signal pins by edge and layer, supply pins at the M7 strap ends, obstructions on M1 to M7 | lpm.lef |
+| timing at SS, TT and FF (estimates, typical-only SRAM view) | lpm_SS.lib, lpm_TT.lib, lpm_FF.lib |
+| routed netlist, without and with physical cells | lpm.v, lpm_physical.v |
+| parasitics (one RC corner in the kit, read at each corner) | lpm.spef |
+| constraints of each mode for the top level | lpm_func.sdc, lpm_shift.sdc |
+
+| Report | File |
+|---|---|
+| setup at SS, hold at SS, TT and FF, in func and shift, worst paths of each clock and the port budgets | timing.txt, timing_MODE_CORNER.txt |
+| static drop of each rail and the current at each strap-end pin | ir.txt |
+| idle and sustained standard-cell power at SS and FF, and their ratio | idle_power.txt |
 
 ## Contents
 
@@ -144,7 +166,7 @@ The block is flat, so flat timing across a hierarchy does not apply to it.
 | tb/ | self-checking testbench and the SRAM model |
 | constraints/ | SDC by mode (func, shift) |
 | flow/, Makefile | the flow as a Tcl library driven by make |
-| scripts/ | the project's own checks: floorplan, four-state reset, scan shift, idle power; strap currents |
+| scripts/ | the project's own checks and reports: floorplan, four-state reset, scan shift, idle power, clock report, views, timing and IR reports |
 | tests/cases/ | bad inputs of the project's own checks |
-| signoff/ | sign-off configuration, the specification's locked limits, pending misses, strap-end IR configuration |
-| runs/ | runs table, run records, path excerpts, and signoff.csv (written by `signoff run signoff/lpm.toml --record`) |
+| signoff/ | sign-off configuration, the specification's locked limits, pending misses |
+| runs/ | runs table, run records, report excerpts, and signoff.csv (written by `signoff run signoff/lpm.toml --record`) |
