@@ -22,8 +22,8 @@ north and south edges.
 
 The design is not signed off. The last complete run of `signoff run
 signoff/lpm.toml` is run 22, on the previous block (commit 001a464), and ended
-with 26 checks passed and slack and clocks open under pending rows
-(runs/signoff_rebuilt.rst). That block's misses were fixed at their causes and
+with 26 checks passed and slack and clocks open under pending rows (record
+of runs 22 and 23). That block's misses were fixed at their causes and
 the block was rebuilt from synthesis (runs 30 and 31, RTL of commit b467e36,
 flow of commit a1ddcd0). At this commit the rebuilt block has been routed with
 no router marker, and its ECO stage, final views and sign-off have not
