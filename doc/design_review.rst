@@ -18,7 +18,9 @@ run passes on the current design. The status below is that of the bench runs
 of ``signoff run signoff/lpm.toml --only lock,design,bench``, of the complete
 sign-off runs of the runs table (run 16 on the first routed block and run 22 on
 the rebuilt one), of the sign-off IR run with the grid fed at the strap ends
-(run 17) and of the idle-power script (run 18).
+(run 17), of the idle-power script (run 18, and run 32 on the block rebuilt
+for closure) and of the bench, coverage and mutants on the frozen RTL of
+commit b467e36 (run 33).
 
 The clock enables of the register file, the insert engine and the AXI slave
 were reviewed in the same way against specification 6.2, 6.3 and 7.1: a reset
@@ -130,8 +132,10 @@ scripts.
      - Power and IR are judged at SS by the specification's limits; the
        grid is sized to 2.0% there. Specification 8.5.
      - ``signoff ir`` at SS; idle-power script at SS and FF.
-     - open (``signoff ir`` passes at SS, 0.74%, run 22; the idle-power
-       script fails, 19.2% at SS and 16.0% at FF, on run 22's netlist)
+     - open (``signoff ir`` passed at SS, 0.74%, run 22, with the whole
+       straps as pins; the idle-power script passes on the routed netlist of
+       the rebuilt block before its ECO, 14.6% at SS and 11.3% at FF, run 32;
+       sign-off of the rebuilt block not yet run)
    * - R9
      - Hold buffers, scan repair and the clock tree add several thousand
        cells after synthesis, while a stash step is about 540 cells.
@@ -180,14 +184,14 @@ scripts.
        tracks, the drop in silicon exceeds what sign-off shows with the
        whole strap as a supply pin.
      - high
-     - Not fixed. Sign-off IR with sources only at both ends of the 20 M7
-       straps of each net gives 5.22% (VDD) and 5.35% (VSS), against 0.74%
-       with the whole straps as sources, so the case holds. The outline was
-       frozen without resizing M6 and M7, so the whole-strap feed of R11
-       remains the stated assumption of the integration notes.
-     - ``signoff ir`` with power sources at the strap ends only
-       (signoff/lpm_strap_ends.toml).
-     - open (fails, run 17)
+     - The block's supply pins are now 2 um at both ends of every M7 strap,
+       which run to the north and south edges, and the grid was resized for
+       that feed: M7 straps every 2.7 um and M5 straps of 0.408 um, sized for
+       2.0% (specification 8.5, run 26). With the earlier grid, sign-off IR
+       fed at the strap ends gave 5.22% (VDD) and 5.35% (VSS), run 17.
+     - ``signoff ir`` from the block's own pins, which are the strap ends.
+     - open (the flow's estimate of the rebuilt block is 4.39%, about 1.7% at
+       sign-off, run 30; sign-off IR not yet run on it)
    * - R14
      - Software writes the operands and then INSERT, and a core reset comes
        before the register file takes the command. The reset clears the
