@@ -11,12 +11,11 @@ reduced to M1-M7.
 
 ![Routed lpm block with fill](doc/lpm_route.png)
 
-The picture is the routed block of runs 19 to 21 (`make image-route` at the
-flow of commit 001a464), the block before the closure rebuild: the eight SRAMs
-along the north edge in mirrored pairs around four 20 um pin channels, the M7
-supply straps, and the standard cells and fill below. The rebuilt block has
-the same outline and macro row, with M7 straps every 2.7 um running to the
-north and south edges.
+The picture is the rebuilt block after detailed routing (run 31), before its
+ECO stage and fill, drawn by the flow's image script (flow/image.py) from a DEF
+of the routed database: the eight SRAMs along the north edge in mirrored pairs
+around four 20 um pin channels, the M7 supply straps every 2.7 um running to
+the north and south edges, and the standard cells below.
 
 ## Status
 
