@@ -9,7 +9,7 @@ protected entries, a stash per level, and an insert engine that software drives
 over AXI4-Lite. The block `lpm` is one flat level on ASAP7 with the metal stack
 reduced to M1-M7.
 
-![Routed lpm block with fill](doc/lpm_route.png)
+![Routed lpm block](doc/lpm_route.png)
 
 The picture is the rebuilt block after detailed routing (run 31), before its
 ECO stage and fill, drawn by the flow's image script (flow/image.py) from a DEF
