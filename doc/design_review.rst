@@ -190,8 +190,9 @@ scripts.
        2.0% (specification 8.5, run 26). With the earlier grid, sign-off IR
        fed at the strap ends gave 5.22% (VDD) and 5.35% (VSS), run 17.
      - ``signoff ir`` from the block's own pins, which are the strap ends.
-     - open (the flow's estimate of the rebuilt block is 4.39%, about 1.7% at
-       sign-off, run 30; sign-off IR not yet run on it)
+     - closed (sign-off IR from the strap-end pins gives 2.22% on VDD and
+       2.21% on VSS on the rebuilt block after detailed routing, run 34; its
+       ECO adds 64 buffers)
    * - R14
      - Software writes the operands and then INSERT, and a core reset comes
        before the register file takes the command. The reset clears the

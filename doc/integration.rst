@@ -72,11 +72,10 @@ current and drop figure is an estimate. Each net draws about 104 mA in all
 (103.7 mA in run 22, on the previous block).
 
 The grid was sized for about 2.0% of drop with this feed (block
-specification, section 8.5). The flow's own analysis of the rebuilt block at
-placement, with every pin held at the supply and a default activity, gives
-4.39% (VDD) and 4.36% (VSS) in run 30, which by the ratio between the flow's
-figure and sign-off's in run 17 is about 1.7% at sign-off. Sign-off IR has
-not yet run on the rebuilt block.
+specification, section 8.5). With every pin held at the supply, sign-off IR of
+the rebuilt block after detailed routing gives a worst static drop of 2.22%
+(14.0 mV, VDD) and 2.21% (13.9 mV, VSS) at SS, against the specification's
+2.5% (run 34, before the ECO stage added 64 buffers).
 
 The top level's own drop, from its supply to the block's pins, adds to the
 block's, so the chip's budget for that drop is its total budget less the
