@@ -680,7 +680,8 @@ The SRAMs' current enters at the north ends, next to the macros, so it is left
 out of the strap drop. The same model gives 33 mV (5.2%) for the earlier grid
 (M7 every 10.8 um, M5 0.12 um), which is what sign-off measured with that grid
 fed at its strap ends (run 17). M7 widths stop at 0.544 um in the kit's width
-table, so the M7 pitch carries the change.
+table, so the M7 pitch carries the change. Sign-off of the rebuilt block, fed
+at its strap-end pins, gives 2.22% on VDD and 2.21% on VSS (run 34).
 
 The M7 straps take 40% of the M7 width and the M5 straps 15% of the M5 width
 over the rows. Global routing of the earlier block used 1.0% of the M7 and 9.3%
