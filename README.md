@@ -44,8 +44,9 @@ What changed, each with its run:
   to 77 ps at SS (runs 28 and 30). Port registers are measured at every corner
   against its own mean, as the port budgets are.
 - The ECO stage reads a SPEF from a session of its own, because extraction
-  drops the router's patches; that was the cause of the 7 shapes missing at
-  LVS in run 25 (run 27).
+  drops the router's patches, as the sign-off command's help states. Those
+  patches explain the 7 M2 shapes missing at LVS in run 25, whose stage had
+  extracted before writing its database (run 27).
 - The floorplan rule level_logic holds the probe registers alone, because
   groups that held the stash and hash registers took their area from every
   other cell (run 29).
