@@ -76,6 +76,13 @@ def def_pins(path):
                      for rect in pin_rectangles(path, net, entries[net])]
         if not pins[net]:
             raise Failure(f"{path}: pin {net} has no shape")
+        # pdngen also marks the last track of each strap at the die edge as a
+        # pin shape, which lies inside the strap's 2 um pin and is the same pin
+        pins[net] = [rect for rect in pins[net]
+                     if not any(other != rect and other[4] == rect[4]
+                                and other[0] <= rect[0] and other[1] <= rect[1]
+                                and other[2] >= rect[2] and other[3] >= rect[3]
+                                for other in pins[net])]
     return [value / units for value in die], pins
 
 
