@@ -65,11 +65,12 @@ strap's current to the other end and raises the drop near it.
 The current of every pin, at the SS corner with the bench's workload, is
 listed in the IR report of ``make reports``, which reads it from the sign-off
 IR run. The current of the SRAMs enters next to the macros, which stand along
-the north edge, so the north pins are expected to carry more than the south
-ones. The SRAMs
+the north edge, so the north pins carry more than the south ones. The SRAMs
 are counted at the fixed 4 mW each of the specification's limits, so every
-current and drop figure is an estimate. Each net draws about 104 mA in all
-(103.7 mA in run 22, on the previous block).
+current and drop figure is an estimate. In run 34 each net drew 102.3 mA, of
+which the north pins gave 77.9 mA (VDD) and 77.6 mA (VSS) and the south pins
+24.4 mA and 24.7 mA. The largest current of a single pin was 1.49 mA (VDD,
+north, at x = 11.392 um).
 
 The grid was sized for about 2.0% of drop with this feed (block
 specification, section 8.5). With every pin held at the supply, sign-off IR of

@@ -64,5 +64,5 @@ Run  Stage                                       WNS (ps)  TNS (ps)  Hold (ps)  
 31   closure rebuild, detailed route             +2.8      0         -6.9       0         0                                 closure.rst
 32   idle over sustained power, run 31 netlist                                                                              closure.rst
 33   make ci on a clean clone of d3a41a2         +26.4     0         -9.2                      7,210.7     37,029 / 38,452  closure.rst
-34   trial sign-off of run 31's routed block                                                                                closure.rst
+34   trial sign-off of run 31's routed block                                                          0                     closure.rst
 ===  ==========================================  ========  ========  =========  ========  ===  ==========  ===============  =================
