@@ -85,11 +85,13 @@ proc run_parallel {jobs limit} {
 # ------------------------------------------------------------------
 
 # kind of line, its field count, the fields that hold a number and those
-# that hold a number or '-'
+# that hold a number or a word: '-' for a clock with no path, 'untimed'
+# for a port group that the timer gives a reason for
 set result_fields {
-    slack {5 {2 3 4} {}}
-    clock {5 {4} {3}}
-    port  {6 {} {4}}
+    slack   {5 {2 3 4} {}}
+    clock   {5 {4}     {3 -}}
+    port    {6 {}      {4 untimed}}
+    untimed {6 {}      {}}
 }
 
 proc parse_result {file sides} {
@@ -103,17 +105,22 @@ proc parse_result {file sides} {
         }
         lassign [dict get $result_fields [lindex $line 0]] fields numbers optional
         if {$count != $fields || [lindex $line 1] ni {max min}} { error "unparsed line '$line' in $file" }
-        foreach index [concat $numbers $optional] {
+        foreach index $numbers {
+            if {![string is double -strict [lindex $line $index]]} { error "unparsed line '$line' in $file" }
+        }
+        foreach {index word} $optional {
             set value [lindex $line $index]
-            if {![string is double -strict $value] && ($index ni $optional || $value ne "-")} {
-                error "unparsed line '$line' in $file"
-            }
+            if {![string is double -strict $value] && $value ne $word} { error "unparsed line '$line' in $file" }
         }
         set side [lindex $line 1]
         switch [lindex $line 0] {
             slack { dict set parsed slack $side [lrange $line 2 end] }
             clock { dict set parsed clock $side [lindex $line 2] [lrange $line 3 end] }
             port  { dict set parsed port $side [lindex $line 2] [lindex $line 3] [lrange $line 4 end] }
+            untimed {
+                lassign $line - - group direction port reason
+                dict set parsed untimed $port [list $direction $reason]
+            }
         }
     }
     foreach side $sides {
@@ -284,10 +291,29 @@ proc summary_table {results seconds database spef} {
                 foreach corner $corners {
                     append line [format " %9s" [lindex [dict get $by_corner $corner port min $group $direction] 0]]
                 }
-                lappend lines "$line  [expr {$port eq "-" ? "" : $port}]"
+                if {$port ne "" && [lindex [dict get $by_corner SS port max $group $direction] 0] eq "untimed"} {
+                    set port "untimed: $port"
+                }
+                lappend lines "$line  $port"
             }
         }
     }
+
+    lappend lines "" "Ports with no timed path in a mode, at any corner, and the timer's reason." ""
+    lappend lines [format "%-18s %-4s %-6s %s" port dir mode reason]
+    set untimed 0
+    dict for {mode by_corner} $results {
+        set found {}
+        dict for {corner parsed} $by_corner {
+            if {[dict exists $parsed untimed]} { set found [dict merge $found [dict get $parsed untimed]] }
+        }
+        foreach port [lsort -dictionary [dict keys $found]] {
+            lassign [dict get $found $port] direction reason
+            lappend lines [format "%-18s %-4s %-6s %s" $port $direction $mode $reason]
+            incr untimed
+        }
+    }
+    if {!$untimed} { lappend lines none }
     lappend lines "" "Sessions $seconds s, at most three side by side, [expr {[clock seconds] - $::script_start}] s\
         in all."
     return $lines
@@ -332,7 +358,7 @@ foreach case $cases {
     }
     if {$expected eq ""} { stop "$case gives no expected failure" }
 
-    set work build/reports/bad/$name
+    set work $reports_dir/bad/$name
     set start [clock seconds]
     if {[catch {run_reports $work $changes} message]} {
         set lines {}

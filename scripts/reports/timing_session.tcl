@@ -26,6 +26,23 @@ read_spef -corner $corner $spef
 set ::clock_tree_built 1
 read_constraints $sdc 0
 
+# In shift mode scan_en's case value would reach the test enable of every
+# clock gate, which this OpenSTA turns into a gate that passes only the
+# falling edge, so the registers behind the gates would go untimed. The
+# value is held on the scan flops' SE pins instead, and the gates, which
+# pass the clock in shift either way, keep their ordinary arc.
+if {$mode eq "shift"} {
+    unset_case_analysis [get_ports scan_en]
+    set scan_enables {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match SDFH* [[$inst getMaster] getName]]} {
+            lappend scan_enables [get_pins "[$inst getName]/SE"]
+        }
+    }
+    if {![llength $scan_enables]} { fail "no scan flop in $database" }
+    set_case_analysis 1 $scan_enables
+}
+
 proc slack_text {value} {
     return [expr {$value eq "" ? "-" : [format %.1f $value]}]
 }
@@ -75,20 +92,77 @@ foreach side $sides {
 # Port budgets
 # ------------------------------------------------------------------
 
-# the worst path from an input port group or to an output port group
+# ports the constraints give no delay in this mode
+set undelayed {}
+foreach finding [sta::check_timing_cmd 1 1 0 0 0 0 0] {
+    foreach name [lrange $finding 1 end] { dict set undelayed $name 1 }
+}
+
+# Why the timer times no path at a port, or "" where it gives no reason.
+# A clock gate whose test enable case analysis holds high passes only the
+# falling clock edge in this OpenSTA, as the kit's conditional arc has no
+# rising one, so the registers behind it launch and capture nothing: such
+# ports get no reason here and fail the report.
+proc untimed_reason {port direction} {
+    global undelayed
+    set pin [sta::get_port_pin $port]
+    if {[dict exists $undelayed [get_full_name $port]]} { return "no delay in the constraints" }
+    if {$::mode eq "shift" && [get_full_name $port] eq "scan_en"} { return "held by case analysis at the scan flops" }
+    if {[sta::pin_case_logic_value $pin] ne "X"} { return "held by case analysis" }
+    if {[sta::pin_sim_logic_value $pin] ne "X"} { return "held constant" }
+    if {$direction eq "in" && ![llength [find_timing_paths -from $port -unconstrained -group_path_count 1 \
+        -endpoint_path_count 1]]} {
+        return "reaches no endpoint"
+    }
+    return ""
+}
+
+# the worst path from an input port group or to an output port group,
+# and each port of the group that no timed path starts or ends at
 set port_lines {}
+set untimed_lines {}
+set missing {}
 foreach pattern $groups {
     foreach direction {in out} {
         set ports [get_ports -quiet $pattern -filter "direction == [expr {$direction eq "in" ? "input" : "output"}]"]
         if {![llength $ports]} continue
+        set option [expr {$direction eq "in" ? "-from" : "-to"}]
         set line [format "%-9s %-4s %5d" $pattern $direction [llength $ports]]
         foreach side $sides {
-            set option [expr {$direction eq "in" ? "-from" : "-to"}]
+            set reasons {}
+            set unexplained {}
+            foreach port $ports {
+                if {[llength [find_timing_paths $option $port -path_delay $side -group_path_count 1 \
+                    -endpoint_path_count 1]]} continue
+                set name [plain [get_full_name $port]]
+                set reason [untimed_reason $port $direction]
+                if {$reason eq ""} {
+                    lappend unexplained $name
+                    continue
+                }
+                dict lappend reasons $reason $name
+                lappend results [list untimed $side $pattern $direction $name $reason]
+                lappend untimed_lines [format "%-18s %-4s %-6s %s" $name $direction [dict get $side_name $side] \
+                    $reason]
+            }
+            if {[llength $unexplained]} {
+                set kind [expr {$direction eq "in" ? "inputs" : "outputs"}]
+                set named [join [lrange $unexplained 0 5] ", "]
+                if {[llength $unexplained] > 6} { append named ", ..." }
+                lappend missing "[dict get $side_name $side]: [llength $unexplained] of [llength $ports] $pattern\
+                    $kind have no timed path and no reason from the timer: $named"
+            }
+
             set path_ends [find_timing_paths $option $ports -path_delay $side -group_path_count 1 \
                 -endpoint_path_count 1 -sort_by_slack]
             if {![llength $path_ends]} {
-                lappend results [list port $side $pattern $direction - -]
-                append line [format "  %8s  %-22s" none ""]
+                set reason [expr {[llength $unexplained] ? "" : [join [dict keys $reasons] "; "]}]
+                if {$reason eq ""} {
+                    append line [format "  %8s  %-22s" none ""]
+                } else {
+                    lappend results [list port $side $pattern $direction untimed $reason]
+                    append line [format "  %8s  %-22s" untimed $reason]
+                }
                 continue
             }
             set path_end [lindex $path_ends 0]
@@ -135,6 +209,14 @@ foreach side $sides {
 lappend lines [string trimright $header]
 lappend lines {*}$port_lines
 
+lappend lines "" "Ports with no timed path, and the timer's reason." ""
+lappend lines [format "%-18s %-4s %-6s %s" port dir check reason]
+lappend lines {*}[expr {[llength $untimed_lines] ? $untimed_lines : [list none]}]
+if {[llength $missing]} {
+    lappend lines "" "Ports that the constraints time with no timed path and no reason:" ""
+    lappend lines {*}$missing
+}
+
 foreach side $sides {
     lappend lines "" "Worst [dict get $side_name $side] endpoints of each clock (report_checks -group_path_count 5\
         -endpoint_path_count 1 -format end)." ""
@@ -148,3 +230,9 @@ close $channel
 set channel [open $result w]
 foreach item $results { puts $channel $item }
 close $channel
+
+if {[llength $missing]} {
+    foreach message $missing { puts "FAIL: $message" }
+    puts "FAIL: report in $report"
+    exit 1
+}

@@ -1,0 +1,473 @@
+# ------------------------------------------------------------------
+# hold_shift.tcl   Hold slack moved by detailed routing, by endpoint class
+# ------------------------------------------------------------------
+#
+# tclsh scripts/hold_shift/hold_shift.tcl GRT ROUTE        the table, e.g. build/flow/7_1_grt build/flow/7_route
+# tclsh scripts/hold_shift/hold_shift.tcl -bad GRT ROUTE   each bad input must fail
+
+set root [file normalize [file join [file dirname [info script]] .. ..]]
+cd $root
+set tech_dir  [expr {[info exists env(TECH_DIR)] ? $env(TECH_DIR) : "build/tech"}]
+set flow_home [expr {[info exists env(FLOW_HOME)] ? $env(FLOW_HOME) : "/opt/orfs/flow"}]
+set work_dir  [expr {[info exists env(HOLD_SHIFT_DIR)] ? $env(HOLD_SHIFT_DIR) : "build/reports/hold_shift"}]
+set script_start [clock seconds]
+
+# ------------------------------------------------------------------
+# Settings
+# ------------------------------------------------------------------
+
+# The shift is taken over endpoints whose global-route hold slack is
+# below the window, ps, the ones that the repair margin decides.
+set window          40.0
+set percentiles     {5 1}
+set corners         {SS TT FF}
+set session_limit   2
+set session_timeout 1800
+set corner_script   scripts/hold_shift/hold_shift_corner.tcl
+set design          lpm
+
+# Drivers of unused outputs stay unannotated, 20 of about 50,000 nets
+# at release 1.0; a SPEF of another block leaves nearly all of them.
+set unannotated_pct 1
+
+# mode, its SDC, whether scan_en is left free as the flow leaves it, and
+# the classes that must hold endpoints. Shift mode, with scan_en held
+# high, times only a few hundred endpoints of the block and no SRAM pin.
+set mode_table {
+    func   {constraints/lpm_func.sdc   1  {scan_in register gate sram port_input port_scan_en port_scan_in port_output}}
+    shift  {constraints/lpm_shift.sdc  0  {scan_in port_output}}
+}
+
+# class, its label and the endpoint and start kinds it holds
+set class_table {
+    scan_in          "scan inputs (SI)"         all     scan_in                  register
+    functional       "functional"               all     {register gate sram}     register
+    register         "  register D and others"  all     register                 register
+    gate             "  clock gate ENA"         all     gate                     register
+    sram             "  SRAM pins"              all     sram                     register
+    port             "port paths"               both    -                        -
+    port_input       "  from data inputs"       inputs  -                        input
+    port_scan_en     "  from scan_en"           inputs  -                        scan_en
+    port_scan_in     "  from scan_in"           inputs  -                        scan_in
+    port_output      "  to outputs"             all     output                   register
+}
+
+proc stop {message} {
+    foreach line [split $message \n] { puts "FAIL: $line" }
+    exit 1
+}
+
+proc read_text {file} {
+    set channel [open $file r]
+    set text [read $channel]
+    close $channel
+    return $text
+}
+
+proc write_text {file text} {
+    set channel [open $file w]
+    puts -nonewline $channel $text
+    close $channel
+}
+
+foreach tool {openroad timeout sh} {
+    if {[auto_execok $tool] eq ""} { stop "$tool is not on the PATH" }
+}
+if {![file readable $corner_script]} { stop "$corner_script is missing" }
+
+# ------------------------------------------------------------------
+# Sessions
+# ------------------------------------------------------------------
+
+# run commands side by side, each with its own log; returns the exit codes
+proc run_parallel {jobs limit} {
+    set codes {}
+    set running {}
+    set pending $jobs
+    while {[llength $pending] || [dict size $running]} {
+        while {[llength $pending] && [dict size $running] < $limit} {
+            set pending [lassign $pending name log command]
+            dict set running $name [open "|sh -c [list "exec $command > $log 2>&1"]" r]
+        }
+        set name [lindex [dict keys $running] 0]
+        set channel [dict get $running $name]
+        read $channel
+        set code 0
+        if {[catch {close $channel}]} {
+            set code [expr {[lindex $::errorCode 0] eq "CHILDSTATUS" ? [lindex $::errorCode 2] : -1}]
+        }
+        dict set codes $name $code
+        dict unset running $name
+    }
+    return $codes
+}
+
+# ------------------------------------------------------------------
+# Inputs
+# ------------------------------------------------------------------
+
+# design name in the header of a SPEF
+proc spef_design {file} {
+    set channel [open $file r]
+    for {set count 0} {$count < 40 && [gets $channel line] >= 0} {incr count} {
+        if {[regexp {^\*DESIGN\s+"?([^"\s]+)"?} $line -> name]} {
+            close $channel
+            return $name
+        }
+    }
+    close $channel
+    error "$file has no *DESIGN line in its header"
+}
+
+# a SPEF of one net, for a bad input
+proc write_foreign_spef {file design} {
+    write_text $file [string map [list @design@ $design] {*SPEF "ieee 1481-1999"
+*DESIGN "@design@"
+*DATE "Mon Dec 21 00:00:00 2026"
+*VENDOR "none"
+*PROGRAM "none"
+*VERSION "1"
+*DESIGN_FLOW "NAME_SCOPE LOCAL" "PIN_CAP NONE"
+*DIVIDER /
+*DELIMITER :
+*BUS_DELIMITER []
+*T_UNIT 1 NS
+*C_UNIT 1 PF
+*R_UNIT 1 OHM
+*L_UNIT 1 HENRY
+
+*D_NET req_val 0.001
+*CONN
+*P req_val I
+*CAP
+1 req_val 0.001
+*END
+}]
+    return $file
+}
+
+# Changes come from a bad input: spef, corners, modes and result (a line
+# added to each result file).
+proc check_inputs {grt route changes} {
+    global tech_dir corners mode_table design
+    set spef $route.spef
+    if {[dict exists $changes spef]} { set spef [dict get $changes spef] }
+    set run_corners [expr {[dict exists $changes corners] ? [dict get $changes corners] : $corners}]
+    set run_modes [expr {[dict exists $changes modes] ? [dict get $changes modes] : [dict keys $mode_table]}]
+
+    foreach file [list $grt.odb $route.odb $spef $tech_dir/set_rc.tcl $tech_dir/lib/fakeram_256x128.lib] {
+        if {![file readable $file]} { error "$file is missing" }
+    }
+    if {[file mtime $spef] < [file mtime $route.odb]} { error "$spef is older than $route.odb" }
+    if {[file mtime $route.odb] < [file mtime $grt.odb]} { error "$route.odb is older than $grt.odb" }
+    set named [spef_design $spef]
+    if {$named ne $design} { error "$spef is of design $named, not $design" }
+    foreach corner $run_corners {
+        if {$corner ni $corners} { error "corner $corner is not one of [join $corners {, }]" }
+        set libraries [glob -nocomplain $tech_dir/lib/asap7sc7p5t_*_${corner}_nldm_*.lib]
+        if {[llength $libraries] != 15} {
+            error "[llength $libraries] Liberty files of corner $corner in $tech_dir/lib, 15 expected"
+        }
+    }
+    foreach mode $run_modes {
+        if {![dict exists $mode_table $mode]} { error "mode $mode is not one of [join [dict keys $mode_table] {, }]" }
+        set sdc [lindex [dict get $mode_table $mode] 0]
+        if {![file readable $sdc]} { error "$sdc is missing" }
+    }
+    return [list $spef $run_corners $run_modes]
+}
+
+# ------------------------------------------------------------------
+# Result files
+# ------------------------------------------------------------------
+
+# query, end kind, start kind, slack, clock leaf, endpoint, startpoint
+proc parse_result {file} {
+    if {![file readable $file]} { error "$file is missing" }
+    set parsed {all {} inputs {}}
+    foreach line [split [read_text $file] \n] {
+        if {$line eq ""} continue
+        set fields [split $line \t]
+        lassign $fields query end_kind start_kind slack leaf endpoint startpoint
+        if {[llength $fields] != 7 || $query ni {all inputs} \
+                || $end_kind ni {scan_in register gate sram output} \
+                || $start_kind ni {register input scan_en scan_in} \
+                || ![string is double -strict $slack] || $leaf ni {same other -} || $endpoint eq ""} {
+            error "unparsed line '$line' in $file"
+        }
+        dict set parsed $query $endpoint [list $end_kind $start_kind $slack $leaf]
+    }
+    foreach query {all inputs} {
+        if {![dict size [dict get $parsed $query]]} { error "no $query endpoints in $file" }
+    }
+    return $parsed
+}
+
+# ------------------------------------------------------------------
+# Shift of one corner
+# ------------------------------------------------------------------
+
+# nearest-rank percentile of a sorted list
+proc percentile {sorted percent} {
+    set index [expr {max(0, int(ceil($percent / 100.0 * [llength $sorted])) - 1)}]
+    return [lindex $sorted $index]
+}
+
+proc members {grt class} {
+    global class_table
+    foreach {name label query end_kinds start_kinds} $class_table {
+        if {$name ne $class} continue
+        if {$query eq "both"} {
+            return [concat [members $grt port_input] [members $grt port_scan_en] [members $grt port_scan_in] \
+                [members $grt port_output]]
+        }
+        set found {}
+        dict for {endpoint values} [dict get $grt $query] {
+            lassign $values end_kind start_kind slack leaf
+            if {$end_kinds ne "-" && $end_kind ni $end_kinds} continue
+            if {$start_kind ni $start_kinds} continue
+            lappend found [list $query $endpoint $slack $leaf]
+        }
+        return $found
+    }
+    error "no class $class"
+}
+
+# The register classes take each endpoint's worst path at global route,
+# and its worst path after routing, wherever that starts. Endpoints
+# whose worst path starts at a port are timed as port paths only.
+proc class_rows {grt route class} {
+    global window percentiles
+    set rows {}
+    set items [members $grt $class]
+    foreach split {all same other} {
+        set count 0
+        set worst_grt 1e9
+        set worst_route 1e9
+        set shifts {}
+        foreach item $items {
+            lassign $item query endpoint slack leaf
+            if {$split ne "all" && $leaf ne $split} continue
+            if {![dict exists $route $query $endpoint]} { error "$endpoint has no $query path after routing" }
+            set routed [lindex [dict get $route $query $endpoint] 2]
+            incr count
+            set worst_grt [expr {min($worst_grt, $slack)}]
+            set worst_route [expr {min($worst_route, $routed)}]
+            if {$slack < $window} { lappend shifts [expr {$routed - $slack}] }
+        }
+        if {$split ne "all" && !$count} continue
+        if {!$count} {
+            lappend rows $split [list 0 - - 0]
+            continue
+        }
+        set figures [list $count $worst_grt $worst_route [llength $shifts]]
+        if {[llength $shifts]} {
+            set sorted [lsort -real $shifts]
+            lappend figures [expr {[tcl::mathop::+ {*}$sorted] / [llength $sorted]}]
+            foreach percent $percentiles { lappend figures [percentile $sorted $percent] }
+            lappend figures [lindex $sorted 0]
+        }
+        lappend rows $split $figures
+    }
+    return $rows
+}
+
+# every endpoint at one stage must be there at the other
+proc compare_endpoints {grt route} {
+    foreach query {all inputs} {
+        set missing {}
+        foreach {from to} [list $grt $route $route $grt] {
+            dict for {endpoint values} [dict get $from $query] {
+                if {![dict exists $to $query $endpoint]} { lappend missing $endpoint }
+            }
+        }
+        if {[llength $missing]} {
+            error "[llength $missing] $query endpoints are timed at one stage only, the first [lindex $missing 0]"
+        }
+    }
+}
+
+# ------------------------------------------------------------------
+# The report of one pair
+# ------------------------------------------------------------------
+
+proc run_report {grt route work {changes {}}} {
+    global tech_dir flow_home mode_table session_limit session_timeout corner_script window unannotated_pct
+    lassign [check_inputs $grt $route $changes] spef run_corners run_modes
+
+    file mkdir $work
+    foreach file [glob -nocomplain $work/*.result $work/*.log $work/summary.txt] { file delete $file }
+    set settings [list TECH_DIR=$tech_dir OUT_DIR=$work FLOW_HOME=$flow_home FLOW_THREADS=1 \
+        HOLD_SHIFT_WINDOW=$window HOLD_SHIFT_UNANNOTATED_PCT=$unannotated_pct]
+    set jobs {}
+    foreach mode $run_modes {
+        lassign [dict get $mode_table $mode] sdc free
+        foreach corner $run_corners {
+            foreach {stage database stage_spef} [list grt $grt.odb "" route $route.odb $spef] {
+                set name ${mode}_${stage}_$corner
+                lappend jobs $name $work/$name.log [concat env {*}$settings HOLD_SHIFT_CORNER=$corner \
+                    HOLD_SHIFT_DB=$database HOLD_SHIFT_SPEF=$stage_spef HOLD_SHIFT_SDC=$sdc \
+                    HOLD_SHIFT_SCAN_EN_FREE=$free HOLD_SHIFT_RESULT=$work/$name.result \
+                    timeout $session_timeout openroad -no_init -exit $corner_script]
+            }
+        }
+    }
+    set start [clock seconds]
+    set codes [run_parallel $jobs $session_limit]
+    set seconds [expr {[clock seconds] - $start}]
+
+    set failures {}
+    dict for {name code} $codes {
+        set log $work/$name.log
+        if {$code == 124} {
+            lappend failures "$name timed out after $session_timeout s, log in $log"
+        } elseif {$code != 0} {
+            set text [read_text $log]
+            set found [regexp -all -inline -line {^FAIL: .*$} $text]
+            if {![llength $found]} { set found [regexp -all -inline -line {^(?:\[ERROR .*|Error: .*)$} $text] }
+            lappend found "the session ended with exit code $code, log in $log"
+            foreach line $found { lappend failures "$name: [regsub {^FAIL: } $line {}]" }
+        } elseif {[dict exists $changes result]} {
+            set channel [open $work/$name.result a]
+            puts $channel [join [dict get $changes result] \n]
+            close $channel
+        }
+    }
+    if {[llength $failures]} { error [join $failures \n] }
+
+    set results {}
+    foreach mode $run_modes {
+        foreach corner $run_corners {
+            set grt_parsed [parse_result $work/${mode}_grt_$corner.result]
+            set route_parsed [parse_result $work/${mode}_route_$corner.result]
+            if {[catch {compare_endpoints $grt_parsed $route_parsed} message]} {
+                lappend failures "$mode $corner: $message"
+                continue
+            }
+            dict set results $mode $corner [list $grt_parsed $route_parsed]
+        }
+    }
+    if {[llength $failures]} { error [join $failures \n] }
+    return [list $results $seconds $spef]
+}
+
+# ------------------------------------------------------------------
+# Tables
+# ------------------------------------------------------------------
+
+proc number_text {value} { return [expr {$value eq "-" ? "-" : [format %.1f $value]}] }
+
+proc table {grt route report} {
+    global class_table window percentiles mode_table
+    lassign $report results seconds spef
+    set lines [list "Hold slack after detailed routing against global route, ps: $grt.odb on global-route\
+        parasitics against $route.odb on $spef." \
+        "Shift is routed slack minus global-route slack, over the endpoints below [format %.0f $window] ps at\
+        global route. Rows same and other hold only those endpoints, split by whether the launch and capture\
+        registers of the worst global-route path share a clock net." ""]
+    set header [format "%-5s %-6s %-24s %-5s %6s %8s %8s %6s %7s" mode corner class leaf ends grt route near mean]
+    foreach percent $percentiles { append header [format " %7s" "p$percent"] }
+    append header [format " %7s" min]
+    lappend lines $header
+    dict for {mode corners} $results {
+        dict for {corner pair} $corners {
+            lassign $pair grt_parsed route_parsed
+            set required [lindex [dict get $mode_table $mode] 2]
+            foreach {class label query end_kinds start_kinds} $class_table {
+                if {[catch {class_rows $grt_parsed $route_parsed $class} rows]} { error "$mode $corner: $rows" }
+                foreach {split figures} $rows {
+                    lassign $figures count worst_grt worst_route near
+                    if {!$count && $class in $required} { error "$mode $corner: class $class has no endpoints" }
+                    set line [format "%-5s %-6s %-24s %-5s %6d %8s %8s %6d" $mode $corner $label $split \
+                        $count [number_text $worst_grt] [number_text $worst_route] $near]
+                    foreach value [lrange $figures 4 end] { append line [format " %7.1f" $value] }
+                    lappend lines $line
+                }
+            }
+            lappend lines ""
+        }
+    }
+    lappend lines "Sessions $seconds s, two side by side, [expr {[clock seconds] - $::script_start}] s in all."
+    return $lines
+}
+
+# ------------------------------------------------------------------
+# The table, or each bad input
+# ------------------------------------------------------------------
+
+set bad [expr {[lindex $argv 0] eq "-bad"}]
+if {[llength $argv] != 2 + $bad || [string match -* [lindex $argv $bad]]} {
+    stop "arguments '$argv': give the global-route and routed stages, such as build/flow/7_1_grt build/flow/7_route"
+}
+lassign [lrange $argv $bad end] grt route
+set grt [regsub {\.odb$} $grt {}]
+set route [regsub {\.odb$} $route {}]
+
+if {!$bad} {
+    if {[catch {run_report $grt $route $work_dir} report] || [catch {table $grt $route $report} lines]} {
+        stop [expr {[info exists lines] ? $lines : $report}]
+    }
+    write_text $work_dir/summary.txt "[join $lines \n]\n"
+    puts [join $lines \n]
+    puts "Table in $work_dir/summary.txt"
+    exit 0
+}
+
+# The report must fail on its bad inputs, so this mode ends with exit
+# code 0 when each was refused for its expected reason and 1 when one
+# was not. Each case holds '# expect TEXT' and lines of 'key value':
+# grt and route (a stage name alone is taken from the given stage's
+# folder), spef, foreign (a SPEF written for the design named), corners,
+# modes and result (a line added to each result file, \t for a tab).
+set cases [lsort [glob -nocomplain tests/cases/hold_shift_*.txt]]
+if {![llength $cases]} {
+    puts "FAIL: no bad inputs in tests/cases"
+    exit 1
+}
+set failed 0
+foreach case $cases {
+    set name [file rootname [file tail $case]]
+    set expected ""
+    set case_stages [dict create grt $grt route $route]
+    set changes {corners FF modes func}
+    set work $work_dir/bad/$name
+    foreach line [split [read_text $case] \n] {
+        if {[regexp {^# expect (.+)$} $line -> expected] || [regexp {^\s*(#.*)?$} $line]} continue
+        if {[regexp {^(grt|route)\s+(\S+)$} $line -> key value]} {
+            if {[string first / $value] < 0} { set value [file join [file dirname [set $key]] $value] }
+            dict set case_stages $key $value
+        } elseif {[regexp {^(spef|corners|modes)\s+(.+)$} $line -> key value]} {
+            dict set changes $key [string trim $value]
+        } elseif {[regexp {^foreign\s+(\S+)$} $line -> foreign]} {
+            file mkdir $work
+            dict set changes spef [write_foreign_spef $work/foreign.spef $foreign]
+        } elseif {[regexp {^result\s+(.+)$} $line -> value]} {
+            dict lappend changes result [string map {\\t \t} [string trim $value]]
+        } else {
+            puts "FAIL: unparsed line '$line' in $case"
+            exit 1
+        }
+    }
+    if {$expected eq ""} {
+        puts "FAIL: $case gives no expected failure"
+        exit 1
+    }
+    if {[catch {run_report [dict get $case_stages grt] [dict get $case_stages route] $work $changes} message]} {
+        set named [expr {[string first $expected $message] >= 0}]
+    } else {
+        set message "the report passed"
+        set named 0
+    }
+    set lines [lrange [split $message \n] 0 2]
+    if {$named} {
+        puts "REFUSED $name: '$expected'"
+        foreach line $lines { puts "  FAIL: $line" }
+    } else {
+        foreach line $lines { puts "  $line" }
+        puts "NOT REFUSED $name: the report did not fail with '$expected'"
+        incr failed
+    }
+}
+puts [format "%d of %d bad inputs refused as expected, %d s" [expr {[llength $cases] - $failed}] \
+    [llength $cases] [expr {[clock seconds] - $script_start}]]
+exit [expr {$failed > 0}]
