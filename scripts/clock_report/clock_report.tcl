@@ -1,15 +1,18 @@
 # ------------------------------------------------------------------
-# clock_report.tcl   Clock latency by sink group at SS, TT and FF
+# clock_report.tcl   Clock latency, cells and clock power at SS, TT and FF
 # ------------------------------------------------------------------
 #
 # tclsh scripts/clock_report/clock_report.tcl [STAGE]   the report, of 8_final unless a stage is given
 # tclsh scripts/clock_report/clock_report.tcl -bad      each bad input must fail
+#
+# Tables go to CLOCK_REPORT_DIR, build/clock_report unless it is set.
 
 set root [file normalize [file join [file dirname [info script]] .. ..]]
 cd $root
-set out_dir   [expr {[info exists env(OUT_DIR)] ? $env(OUT_DIR) : "build/flow"}]
-set tech_dir  [expr {[info exists env(TECH_DIR)] ? $env(TECH_DIR) : "build/tech"}]
-set flow_home [expr {[info exists env(FLOW_HOME)] ? $env(FLOW_HOME) : "/opt/orfs/flow"}]
+set out_dir    [expr {[info exists env(OUT_DIR)] ? $env(OUT_DIR) : "build/flow"}]
+set tech_dir   [expr {[info exists env(TECH_DIR)] ? $env(TECH_DIR) : "build/tech"}]
+set flow_home  [expr {[info exists env(FLOW_HOME)] ? $env(FLOW_HOME) : "/opt/orfs/flow"}]
+set report_dir [expr {[info exists env(CLOCK_REPORT_DIR)] ? $env(CLOCK_REPORT_DIR) : "build/clock_report"}]
 set script_start [clock seconds]
 
 # ------------------------------------------------------------------
@@ -66,6 +69,18 @@ set clocks          {core_clk cfg_clk}
 set session_limit   3
 set session_timeout 3600
 set corner_script   scripts/clock_report/clock_report_corner.tcl
+
+set cell_kinds {
+    clock_buffers     "clock buffers (clkbuf*)"
+    clock_loads       "clock dummy loads (clkload*)"
+    clock_gates       "clock gates (ICG)"
+    hold_buffers      "hold buffers (hold*)"
+    balance_buffers   "cfg_clk balance buffers"
+    port_skew_buffers "port skew buffers"
+    gate_skew_buffers "gate skew buffers (gate_skew_*)"
+    leaf_skew_buffers "leaf skew buffers (leaf_skew_*)"
+    cells             "cells"
+}
 
 proc stop {message} {
     foreach line [split $message \n] { puts "FAIL: $line" }
@@ -147,10 +162,11 @@ set result_fields {
     gate  {7 {3 4 5 6} {}}
     port  {9 {2 3 5 7 8} {}}
     cells {3 {2} {}}
+    power {6 {2 3 4 5} {}}
 }
 
 proc parse_result {file groups} {
-    global result_fields clocks
+    global result_fields clocks cell_kinds
     if {![file readable $file]} { error "$file is missing" }
     set parsed {}
     foreach line [split [read_text $file] \n] {
@@ -172,6 +188,7 @@ proc parse_result {file groups} {
             gate  { dict set parsed gate [lindex $line 1] [lindex $line 2] [lrange $line 3 end] }
             port  { dict set parsed port [lindex $line 1] [lrange $line 2 end] }
             cells { dict set parsed cells [lindex $line 1] [lindex $line 2] }
+            power { dict set parsed power [lindex $line 1] [lrange $line 2 end] }
         }
     }
     foreach group [dict keys $groups] {
@@ -182,7 +199,13 @@ proc parse_result {file groups} {
             if {![dict exists $parsed $kind $clock]} { error "$kind line of $clock is missing from $file" }
         }
     }
-    if {![dict exists $parsed cells cells]} { error "cell counts are missing from $file" }
+    foreach kind [dict keys $cell_kinds] {
+        if {![dict exists $parsed cells $kind]} { error "the count of $kind is missing from $file" }
+    }
+    foreach kind {clock macro total} {
+        if {![dict exists $parsed power $kind]} { error "$kind power is missing from $file" }
+    }
+    if {[lindex [dict get $parsed power total] 3] <= 0} { error "the block's total power in $file is not positive" }
     return $parsed
 }
 
@@ -192,7 +215,8 @@ proc parse_result {file groups} {
 
 # Runs one openroad session a corner. Changes come from a bad input:
 # database, spef, corners, add (group lines), drop (groups), unplace,
-# count_gates and result (lines added to each session's result file).
+# count_gates, drop_power and result (lines added to each session's
+# result file).
 proc run_report {stage work {changes {}}} {
     global out_dir tech_dir flow_home stages corners group_table session_limit session_timeout corner_script
     global repair_limit port_limit mean_tolerance
@@ -229,7 +253,9 @@ proc run_report {stage work {changes {}}} {
     set groups [parse_groups $lines]
 
     file mkdir $work
-    foreach file [glob -nocomplain $work/*.result $work/*.log $work/clocks_*.txt $work/summary.txt] { file delete $file }
+    foreach file [glob -nocomplain $work/*.result $work/*.power $work/*.log $work/clocks_*.txt $work/summary.txt] {
+        file delete $file
+    }
     set groups_file $work/groups.txt
     set text ""
     dict for {name patterns} $groups { append text "$name $patterns\n" }
@@ -239,7 +265,7 @@ proc run_report {stage work {changes {}}} {
         CLOCK_REPORT_STAGE=$stage CLOCK_REPORT_DB=$database CLOCK_REPORT_SPEF=$spef \
         CLOCK_REPORT_GROUPS=$groups_file CLOCK_REPORT_REPAIR_LIMIT=$repair_limit \
         CLOCK_REPORT_PORT_LIMIT=$port_limit CLOCK_REPORT_MEAN_TOLERANCE=$mean_tolerance]
-    foreach {key name} {unplace UNPLACE count_gates COUNT_GATES} {
+    foreach {key name} {unplace UNPLACE count_gates COUNT_GATES drop_power DROP_POWER} {
         if {[dict exists $changes $key]} { lappend settings CLOCK_REPORT_$name=[dict get $changes $key] }
     }
     set jobs {}
@@ -347,15 +373,7 @@ proc corner_table {stage corner groups parsed source} {
     }
 
     lappend lines "" "Cells of the database, taps and fill excluded." ""
-    foreach {kind label} {
-        clock_buffers     "clock buffers (clkbuf*)"
-        clock_loads       "clock dummy loads (clkload*)"
-        clock_gates       "clock gates (ICG)"
-        hold_buffers      "hold buffers (hold*)"
-        balance_buffers   "cfg_clk balance buffers"
-        port_skew_buffers "port skew buffers"
-        cells             "cells"
-    } {
+    foreach {kind label} $::cell_kinds {
         lappend lines [format "%-30s %8d" $label [dict get $parsed cells $kind]]
     }
     return $lines
@@ -415,12 +433,32 @@ proc summary_table {stage groups results source seconds} {
         }
     }
 
+    set macro_power 0.0
+    foreach corner $run_corners {
+        set macro_power [expr {max($macro_power, [lindex [dict get $results $corner power macro] 3])}]
+    }
+    set sentence "Clock network power from report_power, mW, with the default activities and each clock\
+        toggling by its period; the share is of the block's total"
+    if {$macro_power > 0} {
+        append sentence ", whose SRAM power rests on the SRAM's typical view at every corner and is\
+            an estimate only"
+    }
+    lappend lines "" "$sentence." ""
+    lappend lines [format "%-6s %10s %10s %10s %10s %10s %7s" corner internal switching leakage total block share]
+    foreach corner $run_corners {
+        lassign [dict get $results $corner power clock] internal switching leakage total
+        set block [lindex [dict get $results $corner power total] 3]
+        lappend lines [format "%-6s %10.3f %10.3f %10.4f %10.3f %10.3f %6.1f%%" $corner $internal $switching \
+            $leakage $total $block [expr {100.0 * $total / $block}]]
+    }
+
     set cells [dict get $results [lindex $run_corners 0] cells]
     lappend lines "" [format "Cells: %d clock buffers, %d clock dummy loads, %d clock gates, %d hold buffers,\
-        %d cfg_clk balance buffers, %d port skew buffers, %d in all (taps and fill excluded)." \
+        %d cfg_clk balance buffers, %d port skew buffers, %d gate skew buffers, %d leaf skew buffers, %d in all\
+        (taps and fill excluded)." \
         [dict get $cells clock_buffers] [dict get $cells clock_loads] [dict get $cells clock_gates] \
         [dict get $cells hold_buffers] [dict get $cells balance_buffers] [dict get $cells port_skew_buffers] \
-        [dict get $cells cells]]
+        [dict get $cells gate_skew_buffers] [dict get $cells leaf_skew_buffers] [dict get $cells cells]]
     lappend lines "" "Sessions $seconds s side by side, [expr {[clock seconds] - $::script_start}] s in all."
     return $lines
 }
@@ -448,7 +486,7 @@ if {[llength $argv] > 1 || ([llength $argv] == 1 && [string match -* $argv] && $
 
 if {$argv ne "-bad"} {
     set stage [expr {[llength $argv] ? [lindex $argv 0] : "8_final"}]
-    set work build/clock_report/$stage
+    set work $report_dir/$stage
     if {[catch {run_report $stage $work} report]} { stop $report }
     puts [join [write_report $stage $work $report] \n]
     puts "Tables in $work"
@@ -458,7 +496,8 @@ if {$argv ne "-bad"} {
 # Each case holds '# expect TEXT' and lines of 'key value': stage,
 # corners, database, spef, add (a group line), drop (a group), unplace
 # (a group whose first register is unplaced in memory), count_gates (a
-# clock whose gate inputs are counted in its mean) and result (a line
+# clock whose gate inputs are counted in its mean), drop_power (a group
+# whose row of the power report is dropped in memory) and result (a line
 # added to the result files).
 set cases [lsort [glob -nocomplain tests/cases/clock_report_*.txt]]
 if {![llength $cases]} { stop "no bad inputs in tests/cases" }
@@ -471,7 +510,7 @@ foreach case $cases {
     foreach line [split [read_text $case] \n] {
         if {[regexp {^# expect (.+)$} $line -> expected] || [regexp {^\s*(#.*)?$} $line]} continue
         if {[regexp {^stage\s+(\S+)$} $line -> stage]} continue
-        if {[regexp {^(database|spef|corners|unplace|count_gates)\s+(.+)$} $line -> key value]} {
+        if {[regexp {^(database|spef|corners|unplace|count_gates|drop_power)\s+(.+)$} $line -> key value]} {
             dict set changes $key [string trim $value]
         } elseif {[regexp {^(add|drop|result)\s+(.+)$} $line -> key value]} {
             dict lappend changes $key [string trim $value]
@@ -481,7 +520,7 @@ foreach case $cases {
     }
     if {$expected eq ""} { stop "$case gives no expected failure" }
 
-    set work build/clock_report/bad/$name
+    set work $report_dir/bad/$name
     if {[catch {run_report $stage $work $changes} message]} {
         set lines {}
         foreach line [split $message \n] { lappend lines "FAIL: $line" }

@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# clock_report_corner.tcl   Clock latency by sink group at one corner
+# clock_report_corner.tcl   Clock latency, cells and clock power at one corner
 # ------------------------------------------------------------------
 
 source flow/common.tcl
@@ -12,6 +12,7 @@ set groups_file $::env(CLOCK_REPORT_GROUPS)
 set result      $::env(CLOCK_REPORT_RESULT)
 set unplace     [expr {[info exists ::env(CLOCK_REPORT_UNPLACE)] ? $::env(CLOCK_REPORT_UNPLACE) : ""}]
 set count_gates [expr {[info exists ::env(CLOCK_REPORT_COUNT_GATES)] ? $::env(CLOCK_REPORT_COUNT_GATES) : ""}]
+set drop_power  [expr {[info exists ::env(CLOCK_REPORT_DROP_POWER)] ? $::env(CLOCK_REPORT_DROP_POWER) : ""}]
 
 set repair_limit   $::env(CLOCK_REPORT_REPAIR_LIMIT)
 set port_limit     $::env(CLOCK_REPORT_PORT_LIMIT)
@@ -316,10 +317,51 @@ foreach clock {core_clk cfg_clk} {
 }
 
 # ------------------------------------------------------------------
+# Clock network power
+# ------------------------------------------------------------------
+
+# The design's default activities, each clock toggling by its period.
+# The report is kept beside the result for reading.
+set power_file [file rootname $result].power
+report_power -scene $corner -digits 4 > $power_file
+set channel [open $power_file r]
+set power_lines [split [read $channel] \n]
+close $channel
+
+# A bad input drops one group's row of the report, in memory only.
+if {$drop_power ne ""} {
+    set index [lsearch -regexp $power_lines "^$drop_power\\s"]
+    if {$index < 0} { fail "no $drop_power row in the power report to drop" }
+    set power_lines [lreplace $power_lines $index $index]
+}
+
+if {[lsearch -regexp $power_lines {Power \(Watts\)$}] < 0} { fail "report_power at $corner gives no power in watts" }
+set number {[0-9.]+(?:e[-+]?[0-9]+)?}
+foreach {group kind} {Clock clock Macro macro Total total} {
+    set found [lsearch -all -inline -regexp $power_lines "^$group\\s"]
+    if {![llength $found]} { fail "no $group row in report_power at $corner, see $power_file" }
+    if {[llength $found] > 1} { fail "[llength $found] $group rows in report_power at $corner" }
+    set line [lindex $found 0]
+    if {![regexp "^$group\\s+($number)\\s+($number)\\s+($number)\\s+($number)\\s+$number%\$" $line -> \
+        internal switching leakage total]} {
+        fail "unparsed $group row '$line' of report_power at $corner"
+    }
+    if {abs($internal + $switching + $leakage - $total) > 0.01 * $total} {
+        fail "$group row '$line' of report_power at $corner does not add up"
+    }
+    lappend lines [list power $kind {*}[lmap value [list $internal $switching $leakage $total] {
+        format %.6f [expr {$value * 1e3}]
+    }]]
+}
+
+# ------------------------------------------------------------------
 # Cells
 # ------------------------------------------------------------------
 
-set counts {clock_buffers 0 clock_loads 0 clock_gates 0 hold_buffers 0 balance_buffers 0 port_skew_buffers 0 cells 0}
+set counts {
+    clock_buffers 0 clock_loads 0 clock_gates 0 hold_buffers 0 balance_buffers 0 port_skew_buffers 0
+    gate_skew_buffers 0 leaf_skew_buffers 0 cells 0
+}
 foreach inst [[block] getInsts] {
     set master [$inst getMaster]
     set name [$inst getName]
@@ -332,6 +374,8 @@ foreach inst [[block] getInsts] {
     if {[string match hold* $name]} { dict incr counts hold_buffers }
     if {[string match cfg_clk_balance_* $name]} { dict incr counts balance_buffers }
     if {[string match port_skew_* $name]} { dict incr counts port_skew_buffers }
+    if {[string match gate_skew_* $name]} { dict incr counts gate_skew_buffers }
+    if {[string match leaf_skew_* $name]} { dict incr counts leaf_skew_buffers }
 }
 dict for {kind count} $counts { lappend lines [list cells $kind $count] }
 
