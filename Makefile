@@ -72,10 +72,10 @@ $(STAMPS)/place.sum: $(OUT_DIR)/3_pdn.odb FORCE
 	@$(STAMP) $@ $< flow/place.tcl $(FLOW_TCL) $(SDC)
 
 $(STAMPS)/scan.sum: $(OUT_DIR)/4_place.odb FORCE
-	@$(STAMP) $@ $< flow/scan.tcl $(FLOW_TCL) $(SDC)
+	@$(STAMP) $@ $< flow/scan.tcl flow/scan_chains.tcl $(FLOW_TCL) $(SDC)
 
 $(STAMPS)/cts.sum: $(OUT_DIR)/5_scan.odb FORCE
-	@$(STAMP) $@ $< flow/cts.tcl $(FLOW_TCL) $(SDC)
+	@$(STAMP) $@ $< flow/cts.tcl flow/scan_chains.tcl $(FLOW_TCL) $(SDC)
 
 $(STAMPS)/grt.sum: $(OUT_DIR)/6_cts.odb FORCE
 	@$(STAMP) $@ $< flow/grt.tcl $(FLOW_TCL) $(SDC)
@@ -197,6 +197,7 @@ signoff: $(OUT_DIR)/8_final.gds
 	$(MAKE) idle-power || status=1; \
 	$(MAKE) views || status=1; \
 	$(MAKE) reports || status=1; \
+	$(MAKE) hold-buffers STAGE=8_final HOLD_BUFFERS_MAX=2500 || status=1; \
 	exit $$status
 
 # ------------------------------------------------------------------
@@ -449,3 +450,43 @@ clock-report:
 
 clock-report-bad:
 	tclsh scripts/clock_report/clock_report.tcl -bad
+
+# ------------------------------------------------------------------
+# Hold buffers
+# ------------------------------------------------------------------
+
+.PHONY: hold-buffers hold-buffers-bad
+
+# Hold buffers of STAGE by the kind of endpoint they lead to, read from
+# the stage's database in OUT_DIR; the total must equal the flow's cell
+# report. The table goes to HOLD_BUFFERS_DIR. The bad target passes only
+# when every bad input is refused for its own reason.
+HOLD_BUFFERS_DIR ?= $(REPORTS_DIR)
+
+hold-buffers:
+	env HOLD_BUFFERS_DIR=$(HOLD_BUFFERS_DIR) $(if $(HOLD_BUFFERS_MAX),HOLD_BUFFERS_MAX=$(HOLD_BUFFERS_MAX)) \
+	    tclsh scripts/hold_buffers/hold_buffers.tcl $(STAGE)
+
+hold-buffers-bad:
+	env HOLD_BUFFERS_DIR=$(HOLD_BUFFERS_DIR) tclsh scripts/hold_buffers/hold_buffers.tcl -bad
+
+# ------------------------------------------------------------------
+# Hold shift
+# ------------------------------------------------------------------
+
+.PHONY: hold-shift hold-shift-bad
+
+# Hold slack that detailed routing takes from global route, by endpoint
+# class, at SS, TT and FF in func and shift mode. GRT and ROUTE name the
+# two stages without their suffix, with the SPEF beside ROUTE's database.
+# The table goes to HOLD_SHIFT_DIR. The bad target passes only when
+# every bad input is refused for its own reason.
+GRT            ?= $(OUT_DIR)/7_1_grt
+ROUTE          ?= $(OUT_DIR)/7_route
+HOLD_SHIFT_DIR ?= $(REPORTS_DIR)/hold_shift
+
+hold-shift:
+	env HOLD_SHIFT_DIR=$(HOLD_SHIFT_DIR) tclsh scripts/hold_shift/hold_shift.tcl $(GRT) $(ROUTE)
+
+hold-shift-bad:
+	env HOLD_SHIFT_DIR=$(HOLD_SHIFT_DIR) tclsh scripts/hold_shift/hold_shift.tcl -bad $(GRT) $(ROUTE)

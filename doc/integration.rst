@@ -154,7 +154,12 @@ scan_out            shift  its chain   output 4,000 ps    none     5 fF
 
 In func mode scan_en is held low and each scan port is timed against the
 clock of its chain: 400 ps on the fifteen core_clk chains and 800 ps on the
-cfg_clk chain. In shift mode both clock ports are driven by the tester at
+cfg_clk chain (scan_in[15] and scan_out[15]). The constraints and the
+sign-off configuration both state the budget as 40% of the chain clock's
+period, so the two give the same 800 ps for the cfg_clk chain. That value is
+the right one, because the ports of that chain launch into and capture from
+cfg_clk flops, whose period is 2 ns, and a fixed 400 ps would hold the top
+level's scan wiring to the core_clk period for no path that needs it. In shift mode both clock ports are driven by the tester at
 10 ns, and the lookup and AXI4-Lite ports keep their func-mode budgets in ps.
 The minimum external delay of every port is 0 ps, so hold at the ports is
 timed against an input that changes right at the clock edge.
@@ -300,7 +305,13 @@ Each clock-to-output table holds the latest arrival of its corner, which the
 top level uses for hold as well.
 
 The views cover func mode only. Shift-mode timing at the top level needs the
-netlist, the parasitics and constraints/lpm_shift.sdc.
+netlist, the parasitics and constraints/lpm_shift.sdc. Note that OpenSTA 26Q2
+turns a clock gate whose test enable is held high by case analysis into a
+gate that passes only the falling clock edge, so with scan_en held at the
+port every register behind a gate goes untimed in shift mode. The block's
+own shift-mode reports hold scan_en high at the SE pins of the scan flops
+instead, and the top level must do the same until its timer passes both
+edges.
 
 VDD and VSS appear in the Liberty views as plain input pins without arcs,
 not as supply pins, and the cell's area attribute is written without its

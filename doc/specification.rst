@@ -538,7 +538,18 @@ chain is linked from the flops' inverted outputs where the stitcher takes QN,
 so a chain of odd length delivers the shifted pattern inverted at scan_out. scan_en drives every clock gate's test
 enable and holds every SRAM's ce_in and we_in low through lpm_sram. The scan
 ports stand in the RTL with scan_out tied low; scan flops replace every flop
-after synthesis, and the chains are stitched in placement order.
+after synthesis.
+
+The chains are stitched twice. The scan stage links them in placement order,
+so that every stage up to the clock tree has complete chains. Once the tree
+is built, the chains are taken apart and stitched again in the order of the
+tree: a depth-first walk from each clock port through its buffers and clock
+gates, which takes the branches of each driver nearest first and the flops of
+each leaf nearest first. Each domain's walk is cut into equal runs, so the
+split into chains is unchanged. Consecutive flops of a chain then share a leaf
+driver, or the closest branch point the tree has, and a Q to SI hop sees
+little clock skew and needs few hold buffers. A chain starts and ends on a
+BUFx2 of its own beside its end flops, so the scan ports see one small load.
 
 7.3 Threshold Voltage
 ---------------------
@@ -624,25 +635,23 @@ edge on M5, with the clocks and resets at the centre.
 --------------
 
 The core_clk root is at the south centre. The tree is built on M4 to M7 from
-BUFx4, BUFx8 and BUFx12 (LVT) in clusters of at most 20 sinks within 50 um,
+BUFx4, BUFx8 and BUFx12 (LVT) in clusters of at most 30 sinks within 50 um,
 without dummy loads, since those only burn clock power to balance branches.
 SRAM clock pins hang on the ungated part of the tree.
 
-The tree builder balances each clock gate's subtree on its own, so a whole
-gated group can land well ahead of the clock's mean (up to 64 ps at SS on the
-tree of run 20). After the tree, each gate whose registers are more than 20 ps
-ahead of the mean at any corner gets buffers ahead of its clock pin, one
-buffer's delay at SS being about 22 ps. The registers on port paths are then
-held within 40 ps of the mean at every corner, against the 50 ps limit, with
-the same latency measure as the port budgets (midway between early and late,
-each corner against its own mean). The two clocks are balanced at the
-registers where they cross, because those paths are timed as synchronous.
-
-On the final block of run 37 (``make clock-report``, extracted parasitics)
-the core_clk registers span 294.9 to 374.1 ps at SS (skew 79.2 ps, 55.6 ps at
-TT, 44.7 ps at FF), the port registers lie within -28.8 and +28.6 ps of the
-mean at SS, so no port register needed a buffer, and the SRAM clock pins are
-the earliest group, 34.6 ps ahead of the mean at SS.
+The tree builder puts the clock gates at different depths and balances each
+gate's subtree on its own, so register latency follows the depth of its
+branch, about 12 ps a level at SS. Clusters of 30 take a buffer level out of
+most gated subtrees. After the tree, each gate whose registers are more than
+10 ps ahead of the mean at any corner gets buffers ahead of its clock pin,
+one buffer's delay at SS being about 22 ps. Then each leaf driver whose
+registers all land more than 45 ps ahead of the latest register at SS gets a
+buffer ahead of its input, so that the register skew stays within 50 ps at
+SS. The registers on port paths are then held within 40 ps of the mean at
+every corner, against the 50 ps limit, with the same latency measure as the
+port budgets (midway between early and late, each corner against its own
+mean). The two clocks are balanced at the registers where they cross,
+because those paths are timed as synchronous.
 
 8.5 Power Grid
 --------------
@@ -735,12 +744,36 @@ sign-off                 reads the derived technology LEF, and its limits set
 ------------------
 
 Detailed routing moves slack from its global-route figure, so the repair at
-global route keeps margins set from what routing took in run 31: 35 ps of
-setup at SS, 17 ps of hold at FF, and up to 36% more slew on 41 nets. Setup is
-repaired to 40 ps at SS, hold to 20 ps at SS, TT and FF, and slew and
-capacitance to 30% below their limits. At global route 1,487 endpoints were
-under 15 ps of hold and 7,338 under 20 ps, most of them scan inputs, so the
-hold margin costs about 6,800 buffers (section 9).
+global route keeps margins set from what routing took on the block of
+release 1.0 (runs 35 and 36). Setup fell 35 ps at SS there, so setup is
+repaired to 40 ps at SS. Slew rose up to 36% above its global-route
+estimate on 41 nets of run 31, so slew and capacitance are repaired to 30%
+below their limits.
+
+Hold moved by very different amounts for different endpoints, so each class
+gets its own margin. The table below gives, for each class, what routing
+took from the endpoints that were within 40 ps of hold at global route
+(``make hold-shift`` on runs 35 and 36, the worst endpoint at the worst
+corner), and the margin derived from it.
+
+================================  ===========  ===========  ========
+Class                             1st pctile   Worst        Margin
+================================  ===========  ===========  ========
+scan inputs (SI), Q to SI hops    3.6 ps FF    9.7 ps FF    10 ps
+register data (D, SE, gate ENA)   10.3 ps TT   14.7 ps SS   15 ps
+SRAM inputs                       21.5 ps FF   23.3 ps FF   25 ps
+chain heads, scan_in to first SI  42.1 ps SS   42.1 ps SS   45 ps
+================================  ===========  ===========  ========
+
+The repair command has one margin for all the endpoints it sees, so the
+global-route stage runs it once per class, largest margin first. The classes
+not yet due are held out by false paths for hold, set in the stage's own
+session and removed again before the next pass, so that the database and the
+constraints of later stages carry none of them. Output ports, with 46 ps or
+more of hold in release 1.0, are repaired with the chain heads. A Q to SI hop
+between flops of one leaf lost at most 7.6 ps in release 1.0, and most of
+the tail comes from hops between leaves, which the chain order of section
+7.2 removes.
 
 After routing, misses are met on the extracted parasitics by swaps between
 threshold flavours, which keep each cell's footprint, pins and wires: a

@@ -490,3 +490,55 @@ proc delay_early_gates {limit master file} {
     puts "gates: $added_all clock buffers ahead of early clock gates"
     return $added_all
 }
+
+# Below the gates the tree still spreads its registers by leaf, over
+# 100 ps at SS from the shallowest to the deepest branch. A leaf driver
+# whose registers all land more than the window ahead of the latest
+# register gets a buffer ahead of its input, one round at a time, as long
+# as its own latest register stays well inside the window.
+proc delay_early_leaves {window master file} {
+    set micron [[block] getDbUnitsPerMicron]
+    set channel [open $file w]
+    set added_all 0
+    for {set round 1} {$round <= 3} {incr round} {
+        estimate_parasitics -placement
+        lassign [::clock_arrival::measure core_clk] name pins means
+        set leaves {}
+        set latest 0.0
+        dict for {pin corners} $pins {
+            set inst [[sta::sta_to_db_pin $pin] getInst]
+            if {[[$inst getMaster] isBlock]} continue
+            set latency [sta::time_sta_ui [dict get $corners SS]]
+            set latest [expr {max($latest, $latency)}]
+            dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $latency
+        }
+        set bound [expr {$latest - $window}]
+        set added 0
+        dict for {leaf latencies} $leaves {
+            set low  [tcl::mathfunc::min {*}$latencies]
+            set high [tcl::mathfunc::max {*}$latencies]
+            if {$low >= $bound || $high - $low > $window - 10 || $high > $latest - 25} continue
+            set driver ""
+            foreach iterm [[[block] findNet $leaf] getITerms] {
+                if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+            }
+            if {$driver eq ""} { fail "clock net $leaf has no driver" }
+            set input [$driver findITerm A]
+            if {$input eq "NULL"} { set input [$driver findITerm CLK] }
+            set input_pin [get_pins "[$driver getName]/[[$input getMTerm] getName]"]
+            lassign [$driver getLocation] x y
+            insert_buffer -buffer_cell $master -net [get_nets -of_objects $input_pin] \
+                -load_pins $input_pin -buffer_name leaf_skew_$added_all \
+                -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]]
+            incr added_all
+            incr added
+            puts $channel [format "round %d  %-45s %3d registers %7.1f to %7.1f ps, bound %7.1f ps" \
+                $round $leaf [llength $latencies] $low $high $bound]
+        }
+        if {!$added} break
+    }
+    close $channel
+    puts "leaves: $added_all clock buffers ahead of early leaf drivers"
+    return $added_all
+}
+

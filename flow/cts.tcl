@@ -5,6 +5,7 @@
 source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/settings.tcl
 source $flow_dir/checks.tcl
+source $flow_dir/scan_chains.tcl
 
 read_libraries
 load_stage 5_scan
@@ -77,6 +78,8 @@ proc insert_root_buffers {count master} {
 set_propagated_clock [all_clocks]
 delay_early_gates $cts(gate_skew_limit) $cts(skew_buffer) $report_dir/6_cts_gate_skew.txt
 detailed_placement
+delay_early_leaves $cts(leaf_window) $cts(skew_buffer) $report_dir/6_cts_leaf_skew.txt
+detailed_placement
 
 set ::balance_buffers 0
 set balance_master [[ord::get_db] findMaster $cts(balance_buffer)]
@@ -99,6 +102,27 @@ if {$gap > $cts(balance_tolerance)} {
 }
 close $balance_log
 if {abs($gap) > $cts(balance_tolerance)} { fail "cfg_clk is [format %.1f $gap] ps from core_clk after balancing" }
+
+# ------------------------------------------------------------------
+# Scan chains in clock tree order
+# ------------------------------------------------------------------
+
+# The chains of the scan stage follow placement, so many of their hops
+# cross between branches of the tree and need hold buffers for the skew.
+# Stitched again along the tree, consecutive flops share a leaf driver or
+# a close branch point, with the same split into 16 chains.
+set domains [scan_domains]
+set counts [chain_counts $domains]
+set ordered {}
+foreach clock {core_clk cfg_clk} {
+    set flops [tree_order $clock]
+    if {[lsort [lmap inst $flops {$inst getName}]] ne [lsort [lmap inst [dict get $domains $clock] {$inst getName}]]} {
+        fail "the $clock tree reaches [llength $flops] scan flops, not the [llength [dict get $domains $clock]] of its domain"
+    }
+    dict set ordered $clock $flops
+}
+unstitch_chains
+stitch_chains [cut_chains $ordered $counts] $scan(port_buffer) $report_dir/6_cts_chains.txt
 detailed_placement
 write_stage 6_1_tree
 

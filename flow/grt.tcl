@@ -9,17 +9,26 @@ source $flow_dir/checks.tcl
 # hold is repaired at all three corners, since TT missed at sign-off too
 read_libraries {SS TT FF}
 
-# Margins of the repair, from what detailed routing moved in run 31: setup
-# fell 35 ps and hold 17 ps from the global-route figures, and 41 nets rose
-# up to 36% above their global-route slew (392.9 ps on a probe payload net).
-# Setup keeps 40 ps, since threshold swaps within a footprint mend a small
-# setup miss after routing without moving a wire. Hold takes the measured
-# shift and a little more: 25 ps put 10,766 endpoints into repair in a trial
-# before run 30, most of them scan inputs. Slew and capacitance keep 30% in
-# hand, since a buffer added after routing costs a whole new detailed route.
+# Margins of the repair, from what detailed routing moved in runs 35 and
+# 36 (release 1.0). Setup fell up to 35 ps there, and threshold swaps
+# within a footprint mend a small setup miss after routing without moving
+# a wire. Slew and capacitance keep 30% in hand, since nets rose up to 36%
+# above their global-route slew and a buffer added after routing costs a
+# whole new detailed route.
 set grt(setup_margin) 40
-set grt(hold_margin)  20
 set grt(slew_margin)  30
+
+# Hold takes, for each class of endpoint, a little more than routing took
+# from its worst endpoint near the margin (ps, at the worst corner):
+#   scan inputs        9.7 at FF, mostly from Q to SI hops of one leaf
+#   register data     14.7 at SS
+#   SRAM pins         23.3 at FF
+#   chain heads       42.1 at SS, scan_in through its port buffer
+set grt(hold_margin_scan)     10
+set grt(hold_margin_register) 15
+set grt(hold_margin_sram)     25
+set grt(hold_margin_head)     45
+
 load_stage 6_cts
 set_cell_choices
 
@@ -57,7 +66,69 @@ global_route -end_incremental -congestion_report_file $report_dir/7_congestion_r
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $grt(setup_margin) -skip_pin_swap
-repair_timing -hold -hold_margin $grt(hold_margin) -max_buffer_percent $cts(hold_buffer_pct)
+
+# ------------------------------------------------------------------
+# Hold repair by class of endpoint
+# ------------------------------------------------------------------
+
+# the first flop of a chain, behind its port buffer and any hold buffers
+proc scan_input_source {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+        set driver "NULL"
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} { set driver [$other getInst] }
+        }
+        if {$driver eq "NULL" || [$driver findITerm A] eq "NULL"} break
+        if {[string match scan_in_buf_* [$driver getName]]} { return port }
+        set net [[$driver findITerm A] getNet]
+    }
+    return flop
+}
+
+set chain_heads {}
+set other_scan_inputs {}
+set register_pins {}
+foreach inst [[block] getInsts] {
+    set name [$inst getName]
+    if {[clock_gate $inst]} {
+        lappend register_pins [get_pins "$name/ENA"] [get_pins "$name/SE"]
+    }
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    lappend register_pins [get_pins "$name/D"] [get_pins "$name/SE"]
+    if {[scan_input_source [$inst findITerm SI]] eq "port"} {
+        lappend chain_heads [get_pins "$name/SI"]
+    } else {
+        lappend other_scan_inputs [get_pins "$name/SI"]
+    }
+}
+set sram_pins {}
+foreach inst [macros] {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "clk"} {
+            lappend sram_pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+        }
+    }
+}
+if {[llength $chain_heads] != 16} { fail "[llength $chain_heads] chain heads, 16 expected" }
+puts [format "hold classes: %d chain heads, %d other scan inputs, %d SRAM pins, %d register pins" \
+    [llength $chain_heads] [llength $other_scan_inputs] [llength $sram_pins] [llength $register_pins]]
+
+# One repair pass a class, largest margin first. The classes not yet due
+# are held out by false paths, which live in this session only and are
+# all gone before the database is written. Output ports, with 46 ps or
+# more in release 1.0, go with the chain heads.
+set_false_path -hold -to $other_scan_inputs
+set_false_path -hold -to $register_pins
+set_false_path -hold -to $sram_pins
+repair_timing -hold -hold_margin $grt(hold_margin_head) -max_buffer_percent $cts(hold_buffer_pct)
+unset_path_exceptions -hold -to $sram_pins
+repair_timing -hold -hold_margin $grt(hold_margin_sram) -max_buffer_percent $cts(hold_buffer_pct)
+unset_path_exceptions -hold -to $register_pins
+repair_timing -hold -hold_margin $grt(hold_margin_register) -max_buffer_percent $cts(hold_buffer_pct)
+unset_path_exceptions -hold -to $other_scan_inputs
+repair_timing -hold -hold_margin $grt(hold_margin_scan) -max_buffer_percent $cts(hold_buffer_pct)
+
 global_route -start_incremental
 buffer_direct_inputs $route(port_buffer)
 detailed_placement

@@ -84,7 +84,7 @@ set scan(port_buffer) BUFx2_ASAP7_75t_L
 
 set cts(root_buffer)      BUFx12_ASAP7_75t_L
 set cts(buffers)          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set cts(cluster_size)     20
+set cts(cluster_size)     30
 set cts(cluster_diameter) 50
 set cts(setup_margin)     20
 set cts(hold_margin)      10
@@ -96,8 +96,10 @@ set cts(balance_limit)     40
 # registers on port paths within 40 ps of the mean, against the 50 ps limit
 set cts(port_skew_limit)   40.0
 set cts(skew_buffer)       BUFx2_ASAP7_75t_L
-# gated groups within 20 ps of the mean, about one buffer's delay at SS
-set cts(gate_skew_limit)   20.0
+# gated groups within 10 ps of the mean, and every leaf's registers within
+# 45 ps of the latest one at SS, against 50 ps of register skew
+set cts(gate_skew_limit)   10.0
+set cts(leaf_window)       45.0
 
 # ------------------------------------------------------------------
 # Routing

@@ -117,18 +117,19 @@ input_ns  = [0.0, 1.0]
 output_ns = [0.0, 1.0]
 
 # In func mode the stitched scan ports keep 40% of their chain clock's
-# period. scan_en is held low there, so only the SI pins see them.
+# period, 400 ps on the core_clk chains and 800 ps on the cfg_clk chain.
+# scan_en is held low there, so only the SI pins see them.
 [[timing.port]]
-name     = ["scan_in*"]
-modes    = ["func"]
-input_ns = [0.0, 0.4]
-driver   = "BUFx4_ASAP7_75t_R"
+name      = ["scan_in*"]
+modes     = ["func"]
+input_pct = [0.0, 40.0]
+driver    = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
-name      = ["scan_out*"]
-modes     = ["func"]
-output_ns = [0.0, 0.4]
-load_ff   = 5
+name       = ["scan_out*"]
+modes      = ["func"]
+output_pct = [0.0, 40.0]
+load_ff    = 5
 
 # tester at 100 MHz, 40% of the period each side
 [[timing.port]]
@@ -144,6 +145,28 @@ output_ns = [0.0, 4.0]
 load_ff   = 5
 
 # ------------------------------------------------------------------
+# Goals
+# ------------------------------------------------------------------
+
+# Release 1.1 takes out hold buffers that release 1.0 needed only for
+# its chain order and clock skew (48,760 cells, 8,222.7 um2 there).
+# Taps and fill are not counted.
+[[goal]]
+figure = "placed_cells"
+max    = 43500
+
+[[goal]]
+figure = "cell_area_um2"
+max    = 7850
+
+# workload power of the standard cells at SS, below release 1.0's
+# 9.763 mW; the SRAMs' share rests on their typical-only view
+[[goal]]
+figure = "stdcell_power_mw"
+value  = "power_mw - macro_power_mw"
+max    = 9.762
+
+# ------------------------------------------------------------------
 # Inserted test logic
 # ------------------------------------------------------------------
 
@@ -151,4 +174,4 @@ load_ff   = 5
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops replace every flop after synthesis and the chains are stitched in placement order"
+reason = "scan flops replace every flop after synthesis, and the chains are stitched after placement and again in clock tree order"

@@ -53,12 +53,12 @@ if {![regexp {version (\d+)\.} $version -> major] || $major < 13} {
 # The routed netlist is simulated when it is there, since it carries the
 # clock trees and hold buffers on the chains. SCAN_SHIFT_STAGE=scan picks
 # the stitched netlist of the scan stage, which is all that CI builds.
-# The chains are not stitched again after the scan stage, so its chain
-# report serves both.
-set chain_report $out_dir/reports/5_scan_chains.txt
-if {![file exists $chain_report]} { stop "no chain report ($chain_report)" }
+# The clock tree stage stitches the chains again in tree order, so the
+# routed netlist goes with that stage's chain report.
 set stage [expr {[info exists env(SCAN_SHIFT_STAGE)] ? $env(SCAN_SHIFT_STAGE) : ""}]
 if {$stage eq ""} { set stage [expr {[file exists $out_dir/8_final.v] ? "final" : "scan"}] }
+set chain_report $out_dir/reports/[expr {$stage eq "final" ? "6_cts_chains.txt" : "5_scan_chains.txt"}]
+if {![file exists $chain_report]} { stop "no chain report ($chain_report)" }
 
 if {$stage eq "final"} {
     set source $out_dir/8_final.v
