@@ -261,3 +261,30 @@ scripts.
        on the RTL.
      - closed in the specification (7.1); the comment in the frozen RTL
        keeps the old wording
+   * - R19
+     - The sign-off configuration gives every scan input 0.4 ns in func
+       mode, while the constraints give the cfg_clk chain's input and output
+       800 ps, 40% of cfg_clk's period. The sign-off check passes, since
+       800 ps lies above the floor it sets, but the two documents disagree.
+     - low
+     - Both state the budget as 40% of the chain clock's period; the
+       configuration now uses input_pct and output_pct (integration notes
+       section 5).
+     - ``signoff`` timing and sdc checks in func mode.
+     - closed in the configuration; checked by the sign-off runs of
+       release 1.1
+   * - R20
+     - The routed timing report of release 1.0 shows no figure for the
+       scan inputs and the AXI4-Lite outputs in shift mode. With scan_en
+       held high at the port, OpenSTA turns every clock gate into one that
+       passes only the falling edge, so the registers behind the gates go
+       untimed in shift mode (19,972 unconstrained endpoints on the final
+       block), and the report printed a dash.
+     - medium
+     - The report's shift sessions hold scan_en high at the scan flops' SE
+       pins instead, and the report fails on any constrained port without a
+       figure, unless the timer gives a reason (integration notes 6.4).
+     - ``make reports`` and its bad input, which holds one gate's test
+       enable high in func mode.
+     - closed (every shift-mode port group has a figure on release 1.0's
+       block, worst hold 9.3 ps at FF)
