@@ -26,6 +26,51 @@ clock_tree_synthesis -root_buf $cts(root_buffer) -buf_list $cts(buffers) \
 
 set_placement_padding -global -left 0 -right 0
 detailed_placement
+
+# The sparse ungated registers get leaf clusters of 30 that span up to
+# 95 um, whose clock pins reached 75 ps of slew at TT after routing against
+# the limit of 60 ps. Such a leaf gets a second driver of the same cell,
+# fed from the same net and placed among the sinks beyond its median, so
+# that both halves keep the latency of one level.
+set split_leaves 0
+foreach net [[block] getNets] {
+    set driver "NULL"
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst]; continue }
+        if {[[$iterm getMTerm] getName] eq "CLK" && ![clock_gate [$iterm getInst]]} { lappend sinks $iterm }
+    }
+    if {$driver eq "NULL" || ![string match clkbuf_leaf_* [$driver getName]] || [llength $sinks] < 4} continue
+    set xs [lmap iterm $sinks { lindex [[$iterm getInst] getLocation] 0 }]
+    set ys [lmap iterm $sinks { lindex [[$iterm getInst] getLocation] 1 }]
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$width + $height <= [ord::microns_to_dbu $cts(leaf_span)]} continue
+
+    set axis [expr {$width >= $height ? 0 : 1}]
+    set sorted [lsort -integer -index 0 [lmap iterm $sinks { list [lindex [[$iterm getInst] getLocation] $axis] $iterm }]]
+    set far [lmap item [lrange $sorted [expr {[llength $sorted] / 2}] end] { lindex $item 1 }]
+    set name [$driver getName]_split
+    set clone [odb::dbInst_create [block] [$driver getMaster] $name]
+    set clone_net [odb::dbNet_create [block] ${name}_net]
+    $clone_net setSigType CLOCK
+    [$clone findITerm A] connect [[$driver findITerm A] getNet]
+    [$clone findITerm Y] connect $clone_net
+    set x_sum 0
+    set y_sum 0
+    foreach iterm $far {
+        $iterm disconnect
+        $iterm connect $clone_net
+        lassign [[$iterm getInst] getLocation] x y
+        incr x_sum $x
+        incr y_sum $y
+    }
+    $clone setLocation [expr {$x_sum / [llength $far]}] [expr {$y_sum / [llength $far]}]
+    $clone setPlacementStatus PLACED
+    incr split_leaves
+}
+puts "cts: $split_leaves leaf nets split"
+detailed_placement
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------

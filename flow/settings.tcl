@@ -86,6 +86,8 @@ set cts(root_buffer)      BUFx12_ASAP7_75t_L
 set cts(buffers)          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts(cluster_size)     30
 set cts(cluster_diameter) 50
+# leaf nets whose sinks span more (width plus height, um) get a second driver
+set cts(leaf_span)        70.0
 set cts(setup_margin)     20
 set cts(hold_margin)      10
 set cts(hold_buffer_pct)  25
