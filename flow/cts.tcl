@@ -30,8 +30,9 @@ detailed_placement
 # The sparse ungated registers get leaf clusters of 30 that span up to
 # 95 um, whose clock pins reached 75 ps of slew at TT after routing against
 # the limit of 60 ps. Such a leaf gets a second driver of the same cell,
-# fed from the same net and placed among the sinks beyond its median, so
-# that both halves keep the latency of one level.
+# fed from the same net and placed among the sinks beyond its median, and
+# the first driver moves among the sinks it keeps, so that both halves are
+# short and keep the latency of one level.
 set split_leaves 0
 foreach net [[block] getNets] {
     set driver "NULL"
@@ -49,7 +50,9 @@ foreach net [[block] getNets] {
 
     set axis [expr {$width >= $height ? 0 : 1}]
     set sorted [lsort -integer -index 0 [lmap iterm $sinks { list [lindex [[$iterm getInst] getLocation] $axis] $iterm }]]
-    set far [lmap item [lrange $sorted [expr {[llength $sorted] / 2}] end] { lindex $item 1 }]
+    set middle [expr {[llength $sorted] / 2}]
+    set near [lmap item [lrange $sorted 0 [expr {$middle - 1}]] { lindex $item 1 }]
+    set far  [lmap item [lrange $sorted $middle end] { lindex $item 1 }]
     set name [$driver getName]_split
     set clone [odb::dbInst_create [block] [$driver getMaster] $name]
     set clone_net [odb::dbNet_create [block] ${name}_net]
@@ -67,6 +70,14 @@ foreach net [[block] getNets] {
     }
     $clone setLocation [expr {$x_sum / [llength $far]}] [expr {$y_sum / [llength $far]}]
     $clone setPlacementStatus PLACED
+    set x_sum 0
+    set y_sum 0
+    foreach iterm $near {
+        lassign [[$iterm getInst] getLocation] x y
+        incr x_sum $x
+        incr y_sum $y
+    }
+    $driver setLocation [expr {$x_sum / [llength $near]}] [expr {$y_sum / [llength $near]}]
     incr split_leaves
 }
 puts "cts: $split_leaves leaf nets split"
