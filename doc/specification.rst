@@ -14,9 +14,10 @@ of a data-center switch. It accepts one lookup per core_clk cycle and returns
 each result exactly 22 cycles later. It is closed at 1.0 GHz at the SS corner
 (0.63 V, 100 C) of ASAP7 with the metal stack reduced to M1 to M7. The block is
 one flat level named ``lpm`` with eight ``fakeram_256x128`` SRAMs. At
-STASH_DEPTH 16, the top of its range, it has about 49,000 placed standard
-cells (48,760 on the signed-off block of run 37, of them 8,222 hold buffers),
-against the requirements' figure of about 50,000. Cells added only to reach
+STASH_DEPTH 16, the top of its range, it has about 43,000 placed standard
+cells (42,654 on the block of run 49, of them 2,170 hold buffers; 48,760 on
+the signed-off block of release 1.0), against the requirements' figure of
+about 50,000. Cells added only to reach
 that count would do no work and would cost leakage and room in the fixed
 outline, so none are added (section 9).
 
@@ -637,7 +638,13 @@ edge on M5, with the clocks and resets at the centre.
 The core_clk root is at the south centre. The tree is built on M4 to M7 from
 BUFx4, BUFx8 and BUFx12 (LVT) in clusters of at most 30 sinks within 50 um,
 without dummy loads, since those only burn clock power to balance branches.
-SRAM clock pins hang on the ungated part of the tree.
+SRAM clock pins hang on the ungated part of the tree. The sparse ungated
+registers can form leaf clusters that span far beyond 50 um, and their clock
+pins then exceed the 60 ps slew limit at TT after routing (75 ps on a leaf
+spanning 94 um). A leaf whose sinks span more than 70 um (width plus height)
+is therefore split after the tree: a second driver of the same cell, fed
+from the same net, takes the sinks beyond the median on the longer axis, and
+each driver is placed at the centre of its own half.
 
 The tree builder puts the clock gates at different depths and balances each
 gate's subtree on its own, so register latency follows the depth of its
@@ -646,12 +653,29 @@ most gated subtrees. After the tree, each gate whose registers are more than
 10 ps ahead of the mean at any corner gets buffers ahead of its clock pin,
 one buffer's delay at SS being about 22 ps. Then each leaf driver whose
 registers all land more than 45 ps ahead of the latest register at SS gets a
-buffer ahead of its input, so that the register skew stays within 50 ps at
-SS. The registers on port paths are then held within 40 ps of the mean at
-every corner, against the 50 ps limit, with the same latency measure as the
-port budgets (midway between early and late, each corner against its own
-mean). The two clocks are balanced at the registers where they cross,
-because those paths are timed as synchronous.
+buffer ahead of its input, aiming at a register skew of 50 ps at SS. The
+registers on port paths are then held within 40 ps of the mean at every
+corner, against the 50 ps limit, with the same latency measure as the port
+budgets (midway between early and late, each corner against its own mean).
+The two clocks are balanced at the registers where they cross, because those
+paths are timed as synchronous.
+
+The table below gives the core_clk register latency of the extracted block
+of run 49 (``make clock-report``) beside that of release 1.0. The SRAM clock
+pins are the earliest group, 43.3 ps ahead of the register mean at SS, and
+are not counted in the skew.
+
+==========  ==================  ==================  ==================
+Corner      Mean latency        Skew, release 1.0   Skew, run 49
+==========  ==================  ==================  ==================
+SS          329.1 ps            79.2 ps             52.0 ps
+TT          245.0 ps            55.6 ps             46.3 ps
+FF          197.5 ps            44.7 ps             42.8 ps
+==========  ==================  ==================  ==================
+
+The port registers lie within -13.0 and +18.5 ps of the mean at SS, so no
+port register needed a buffer. The worst clock pin slew is 55.7 ps at TT
+against the 60 ps limit (sign-off of run 49).
 
 8.5 Power Grid
 --------------
@@ -697,7 +721,8 @@ out of the strap drop. The same model gives 33 mV (5.2%) for the earlier grid
 fed at its strap ends (run 17). M7 widths stop at 0.544 um in the kit's width
 table, so the M7 pitch carries the change. Sign-off of the final block,
 fed at its strap-end pins, gives 2.22% on VDD and 2.21% on VSS (run 38, the
-same as on the routed block before its ECO in run 34).
+same as on the routed block before its ECO in run 34), and 2.21% on the
+block of run 49.
 
 The M7 straps take 40% of the M7 width and the M5 straps 15% of the M5 width
 over the rows. Global routing of the earlier block used 1.0% of the M7 and 9.3%
@@ -780,7 +805,8 @@ threshold flavours, which keep each cell's footprint, pins and wires: a
 driver's SLVT flavour for slew, faster flavours for setup, and a slower
 flavour for hold on a cell with setup slack to spare. Only what swaps cannot
 meet gets added cells, and any added cell routes the whole block again. On
-run 36's routed block, 15 swaps met every miss (run 37).
+run 36's routed block, 15 swaps met every miss (run 37), and on that of run
+49, 5 swaps did.
 
 9. Size
 =======
@@ -813,11 +839,13 @@ buffers and 2,710 hold buffers. The block rebuilt with the clock enables of
 section 7.1 had 42,857 after global route with a 15 ps hold margin there (run
 30), of them 1,395 clock buffers and 2,748 hold buffers. The signed-off block
 (runs 35 to 37) has 48,760, of them 1,395 clock buffers and 8,222 hold
-buffers, since a hold margin of 20 ps at global route (section 8.7) puts a
-buffer on most scan paths: 5,874 of the hold buffers lead to a scan input
-(SI). The allowance
-of 0.28 hold buffers per flop above is therefore exceeded (0.72 per flop), and
-the block still stays below 50,000 cells.
+buffers, since a hold margin of 20 ps at global route put a buffer on most
+scan paths: 5,894 of the hold buffers reach a scan input (SI), counted by
+``make hold-buffers``. With the chains in clock tree order (section 7.2) and
+a hold margin for each class of endpoint (section 8.7), the block of run 49
+has 42,654, of them 1,370 clock buffers, 44 skew buffers and 2,170 hold
+buffers ({SI49} reaching a scan input), or 0.19 hold buffers per flop, within
+the allowance above.
 
 10. Verification
 ================

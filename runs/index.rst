@@ -32,7 +32,14 @@ Runs 35 and 36 built it again from synthesis with the margins of commit
 From run 35 on, the hold figure is the worst of SS, TT and FF. Run 38 is
 ``make signoff`` on a clean clone of c42b02c and run 39 the release run on
 74f13ac; both read the stages of runs 35 to 37. Runs 40 and 41 are the
-release runs on commit dcad37d (release 1.0), on the same stages.
+release runs on commit dcad37d (release 1.0), on the same stages. Runs 43
+to 50 are the work of release 1.1 (record release11.rst): runs 43, 44 and
+47 are analyses and trials on stage databases, run 45 rebuilt the block from
+the floorplan to global route with the flow of commit e3a581a, and runs 46,
+48 and 49 are ``make signoff`` from an empty build folder on clean clones of
+e3a581a, 629ff32 and 909e0ff. Run 50 is ``make ci`` on a clean clone of the
+commit that records them. The DRC column of runs 46 to 49 is sign-off's
+router marker count.
 
 ===  ==========================================  ========  ========  =========  ========  ===  ==========  ===============  =================
 Run  Stage                                       WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  Area (um2)  Cells            Record
@@ -79,4 +86,12 @@ Run  Stage                                       WNS (ps)  TNS (ps)  Hold (ps)  
 40   make signoff of release 1.0 (dcad37d)       +10.3     0         +1.6       0         0    8,222.7     37,021 / 48,760  closure.rst
 41   signoff --release of release 1.0            +10.3     0         +1.6       0         0    8,222.7     37,021 / 48,760  closure.rst
 42   make ci on a clean clone of dcad37d                                                                                    closure.rst
+43   release 1.0: skew, hold buffers, hold shift                                                                            release11.rst
+44   clock tree trials on run 35's scan stage                                                                               release11.rst
+45   rebuild, floorplan to global route          +38.0     0         +10.4      0              7,773.5     37,029 / 42,727  release11.rst
+46   make signoff from empty, e3a581a, fails     +19.3     0         +5.8       0         0    7,773.5     37,021 / 42,727  release11.rst
+47   long leaf nets split, trials                                                                                           release11.rst
+48   make signoff from empty, 629ff32, fails     +13.9     0         +5.5       0         0    7,776.6     37,021 / 42,753  release11.rst
+49   make signoff from empty, 909e0ff, fails     +20.9     0         +5.3       0         1    7,768.4     37,021 / 42,654  release11.rst
+50   make ci on a clean clone                                                                                               release11.rst
 ===  ==========================================  ========  ========  =========  ========  ===  ==========  ===============  =================

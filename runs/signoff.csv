@@ -5,15 +5,16 @@ lpm,bench_latency_cycles,22
 lpm,bench_lookup_rate_mlps,1000
 lpm,bench_traffic_end_ns,14572
 lpm,bench_traffic_start_ns,6571
-lpm,cell_area_um2,8222.74
+lpm,cell_area_um2,7768.36
 lpm,core_area_um2,32348.9
 lpm,die_area_um2,35578.5
 lpm,excepted_endpoints,0
 lpm,exceptions,1
-lpm,hold_slack_ns,0.001603
+lpm,hold_slack_ns,0.005287
 lpm,period_ns,1
-lpm,power_mw,64.5868
-lpm,setup_slack_ns,0.010259
+lpm,power_mw,64.3575
+lpm,setup_slack_ns,0.020909
+lpm,stdcell_power_mw,9.53231
 lpm,synth_cells,37021
 lpm,timed_endpoints,48204
-lpm,wire_length_um,527472
+lpm,wire_length_um,520095

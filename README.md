@@ -11,101 +11,107 @@ reduced to M1-M7.
 
 ![Routed lpm block](doc/lpm_route.png)
 
-The picture is the signed-off block (run 37, flow of commit c42b02c), drawn
-by the flow's image script (flow/image.py) from its final DEF: the eight SRAMs
-along the north edge in mirrored pairs around four 20 um pin channels, the M7
-supply straps every 2.7 um running to the north and south edges, and the
-standard cells below.
+The picture is the block of release 1.1 (run 49, flow of commit 909e0ff),
+drawn by the flow's image script (flow/image.py) from its final DEF: the
+eight SRAMs along the north edge in mirrored pairs around four 20 um pin
+channels, the M7 supply straps every 2.7 um running to the north and south
+edges, and the standard cells below.
 
 ## Status
 
-The block is signed off. `make signoff SIGNOFF_ARGS=--record` on a clean
-clone of commit c42b02c gave `SIGNOFF PASS lpm: 28 passed; not applicable:
-frozen, antenna, rebuilt, levels, faults, record`, and every project script
-on the routed block passed: the floorplan check, the four-state reset, scan
-shift on the routed netlist, idle power, the hand-off views and the reports
-(run 38, record in runs/closure.rst section 8). signoff/pending is empty.
+Release 1.0 (commit dcad37d) is the signed-off block. The flow of the
+main branch builds release 1.1, which is not signed off: `make signoff` from
+an empty build folder on a clean clone of commit 909e0ff gave `SIGNOFF FAIL
+lpm (not signed off): 27 passed; failed: routing`, with one router marker, a
+metal spacing of 18 x 14 nm on M3 between VSS and a scan_en leaf net, which
+the kit's DRC deck does not flag (run 49). Every other check passed, the
+goals of release 1.1 included, and every project script passed{SCRIPTS}.
+The marker stands in signoff/pending, so `make signoff` on this commit gives
+SIGNOFF OPEN, and the release run (`signoff run --release`) was not made,
+since its bars allow no pending row. Two earlier runs of the same kind missed
+on the clock pin slew at TT (74.8 ps and 62.7 ps against 60 ps, runs 46 and
+48), which the flow of 909e0ff meets (55.7 ps).
 
-**Release 1.0 is commit dcad37d.** On clean clones of it, `make signoff
-SIGNOFF_ARGS=--record` gave SIGNOFF PASS with every project script passing
-(run 40), and `signoff run signoff/lpm.toml --release` gave `SIGNOFF PASS lpm:
-29 passed` under the release bars (run 41; records in runs/closure.rst
-sections 8 to 10). A first release run, on the commit before it, had failed
-only its record check, because runs/signoff.csv still held the previous
-block's figures (run 39).
+Release 1.0 is commit dcad37d and stays buildable from it; its records are
+in runs/closure.rst (runs 35 to 42).
 
-The clone's build folder held the stages of runs 35 to 37, so make redid only
-the final stage and the GDS: every stage is redone when the content of its
-inputs changes. Runs 35 and 36 built the block from synthesis to detailed
-routing with the same stage files, and run 37 ran the ECO stage of c42b02c on
-it.
+What release 1.1 changed, on the RTL of release 1.0, each with its run
+(record in runs/release11.rst):
 
-How the block got there, each with its run:
-
-- Clock enables for the register file, the insert engine and the AXI slave
-  took 360 flops off ungated clocks (RTL frozen again at b467e36, same
-  outline). Idle power on the signed-off block is 14.6% of the workload's at
-  SS and 11.2% at FF (run 38).
-- The grid is fed only at the ends of its M7 straps, the only place a top
-  level without M8 can reach, and was resized for it: M7 straps every 2.7 um,
-  M5 straps of 0.408 um (run 26, specification 8.5). Sign-off IR from those
-  pins is 2.22% (VDD) and 2.21% (VSS) (run 38).
-- The clock tree is built without dummy loads, and gates whose registers land
-  early are delayed (runs 28 and 30). Port registers are within 28.8 ps of
-  their clock's mean at SS (run 38).
-- Repair margins at global route come from what routing moved in run 31
-  (setup 40 ps, hold 20 ps at SS, TT and FF, slew and capacitance 30%), and
-  the ECO stage meets what is left after routing by threshold swaps, which
-  keep every wire, and adds cells only where swaps cannot (runs 35 to 37).
-- The floorplan rule level_logic holds the probe registers alone (run 29).
+- The clock tree is built from clusters of 30 sinks, gates are held within
+  10 ps of the clock's mean, leaf drivers whose registers land more than
+  45 ps ahead of the latest get a buffer, and leaf nets that span more than
+  70 um get a second driver (runs 44 and 47). Register skew at SS on the
+  extracted block fell from 79.2 ps to 52.0 ps (run 49, `make
+  clock-report`).
+- The chains are stitched again after the clock tree, in the order of a
+  depth-first walk of the tree, so consecutive flops share a leaf or a near
+  branch point (specification 7.2). Hold buffers that reach a scan input
+  fell from 5,894 to {SI_BUFS}.
+- Global route repairs hold once per class of endpoint with the margin that
+  class lost to routing in release 1.0 (scan inputs 10 ps, register data
+  15 ps, SRAM pins 25 ps, chain heads 45 ps; run 43, specification 8.7).
+  Global route took 618 s instead of 4,155 s.
+- The routed timing report times shift mode: scan_en is held at the scan
+  flops, since OpenSTA turns a clock gate held in test into one that passes
+  only the falling edge (design review R20). The sign-off configuration
+  gives the scan ports 40% of their chain clock's period, as the SDC does
+  (R19).
 
 Open and weak points, each written down in the records:
 
-- Hold is met with little room: +1.6 ps at FF, +3.3 ps at TT and +5.3 ps at
-  SS, on the paths from the scan inputs to the first flop of a chain (run 38).
-  The top level's own scan input wiring adds to it.
-- The 20 ps hold margin at global route put 6,778 hold buffers on the block,
-  most on scan paths (8,222 in all, 5,874 of them leading to a scan input),
-  and bought 3.4 ps at FF after routing (runs 35 and 36). A margin for
-  functional endpoints alone would take most of them off.
-- Idle power passes by 0.4 points at SS; the ungated trunk of the tree is the
-  next lever (runs 32 and 38).
-- The worst slew is 317.7 ps at SS against 320 ps, at the enable of the
-  level-3 write-data clock gate (run 38).
-- Figures that include the SRAMs (power, IR) rest on the kit's typical-only
-  SRAM view and are estimates.
-- signoff/lpm.toml gives the func-mode scan input budget as 0.4 ns for every
-  chain, while the SDC gives the cfg_clk chain 800 ps, 40% of its period;
-  sign-off's constrained and sdc checks pass, and the two are not yet the
-  same.
-- The locked limits plan 100,000 cells, twice the requirements' 50,000. The
-  block has 48,760 placed cells at STASH_DEPTH 16, the top of its range (run
-  37); no pending row can hold the difference, since the size check passes.
+- Release 1.1 has one router marker (run 49) and is not signed off. A
+  reroute of the net on the routed database stopped with DRT-1231 (a pin
+  without an access point); the next step is that reroute with the wires of
+  the nets the router names destroyed too, as an ECO stage, or a new build.
+- Register skew at SS is 52.0 ps against the aim of 50 ps (run 49); the SRAM
+  clock pins are 43.3 ps ahead of the register mean there.
+- Hold at FF is +5.3 ps on the block of run 49, on register data: routing
+  took up to 18.7 ps from register data against its 15 ps margin (run 46's
+  pair, `make hold-shift`).
+- Idle power passes with 0.3 points (14.7% against 15%) at SS (run 49).
+- Figures that include the SRAMs (power, IR, Liberty views) rest on the
+  kit's typical-only SRAM view and are estimates.
+- The locked limits plan 100,000 cells, twice the requirements' 50,000. No
+  pending row can hold the difference, since the size check passes.
+- The project's own scripts repeat their helpers (running a session with a
+  time-out, reading a file, parsing its result), as `duplicates` shows; a
+  shared library for them is not written yet.
 
 ## Targets
 
-The table gives each target of the specification against the measured result
-of the signed-off block. Figures that include the SRAMs rest on the kit's
-typical-only SRAM view and are estimates.
+The table gives each target against release 1.0 (run 38 on commit c42b02c,
+the stages of release 1.0, dcad37d; clock report of run 37 and its clock
+power from run 43) and the block of release 1.1 (run 49, `make signoff`
+from an empty build folder on a clean clone of commit 909e0ff, and `make
+clock-report` on its block). Figures that include the SRAMs rest on the kit's typical-only SRAM
+view and are estimates.
 
-| Target | Specification | Measured | Run | Commit |
-|---|---|---|---|---|
-| Lookup rate | at least 1000 Mlookups/s | 1000 | 38, bench `test=workload` | c42b02c |
-| Latency | at most 23 cycles | 22 | 38, bench `test=workload` | c42b02c |
-| core_clk setup, SS | 0 or better | +10.3 ps (u_regs.xfer_rdata[5]) | 38 | c42b02c |
-| Hold, every corner | 0 or better | +5.3 ps (SS), +3.3 ps (TT), +1.6 ps (FF) | 38 | c42b02c |
-| Port skew | at most 50 ps | 28.8 ps (SS), 22.5 ps (TT), 18.6 ps (FF) | 38 | c42b02c |
-| Clock skew, core_clk | | 79.2 ps at SS, 44.7 ps at FF, extracted | 37, `make clock-report` | c42b02c |
-| Slew, capacitance | every pin | no pin over | 38 | c42b02c |
-| DRC, routing, LVS, equivalence | no violation | pass | 38 | c42b02c |
-| Cells | about 50,000 | 48,760 placed, taps and fill excluded | 37 | c42b02c |
-| Outline | 1.4:1 at 53% | core 213.948 x 151.2 um, aspect 1.415, 53.0%; die_area_um2 35578 | 16, 38 | a8b2e8b, c42b02c |
-| SLVT share | at most 28% of cells | 842 cells, 1.7% | 37 | c42b02c |
-| Static IR drop, SS | at most 2.5% | 2.22% (VDD), 2.21% (VSS), fed at the strap-end pins (estimate, SRAMs at 4 mW) | 38 | c42b02c |
-| Power, workload at SS | | 64.59 mW, 54.82 mW of it SRAMs (estimate) | 38 | c42b02c |
-| Idle power | at most 15% of workload | 14.6% (SS), 11.2% (FF) | 38, `make idle-power` | c42b02c |
-| Coverage | 90% of lines and branches | 100%, 100% | 38 | c42b02c |
-| Mutants | 85% of all, 70% of control | 93.3%, 100% | 38 | c42b02c |
+| Target | Specification | Release 1.0 (run 38) | Release 1.1 (run 49) |
+|---|---|---|---|
+| Lookup rate | at least 1000 Mlookups/s | 1000 | 1000 |
+| Latency | at most 23 cycles | 22 | 22 |
+| Sign-off | SIGNOFF PASS | PASS (28 passed) | FAIL, routing: 1 router marker |
+| core_clk setup, SS | 0 or better | +10.3 ps | +20.9 ps |
+| Hold, SS / TT / FF | 0 or better | +5.3 / +3.3 / +1.6 ps | +23.3 / +15.2 / +5.3 ps |
+| Port skew | at most 50 ps | 28.8 ps (SS) | 18.5 ps (SS) |
+| Clock pin slew, TT | at most 60 ps | 50.8 ps | 55.7 ps |
+| Register skew, core_clk, SS / TT / FF | 50 ps at SS (aim of release 1.1) | 79.2 / 55.6 / 44.7 ps | 52.0 / 46.3 / 42.8 ps |
+| Register latency, mean SS / FF | | 330.2 / 198.7 ps | 329.1 / 197.5 ps |
+| Placed cells, taps and fill excluded | about 50,000; at most 43,500 for 1.1 | 48,760 | 42,654 |
+| Hold buffers | at most 2,500 for 1.1 | 8,222 (5,894 reaching SI) | 2,170 ({SI49} reaching SI) |
+| Standard-cell area | at most 7,850 um2 for 1.1 | 8,222.7 um2 | 7,768.4 um2 |
+| Clock power, SS (sign-off, workload) | | 3.84 mW | 3.77 mW |
+| Clock power, SS / FF (clock report, default activity) | | 9.98 / 16.64 mW | 10.24 / 17.08 mW |
+| Power, workload at SS (estimate) | | 64.59 mW, 9.76 mW of it standard cells | 64.36 mW, 9.53 mW of it standard cells |
+| Standard-cell workload power, SS (`make idle-power`) | below release 1.0's for 1.1 | 15.446 mW | 15.055 mW |
+| Idle power | at most 15% of workload | 14.6% (SS), 11.2% (FF) | 14.7% (SS), 11.3% (FF) |
+| Static IR drop, SS (estimate, SRAMs at 4 mW) | at most 2.5% | 2.22% (VDD), 2.21% (VSS) | 2.21% |
+| Signal wire length | | 527,472 um | 520,095 um |
+| DRC, LVS, equivalence | no violation | pass | pass |
+| Outline | 1.4:1 at 53% | core 213.948 x 151.2 um, 53.0% | same |
+| Coverage | 90% of lines and branches | 100%, 100% | 100%, 100% |
+| Mutants | 85% of all, 70% of control | 93.3%, 100% | 93.3%, 100% |
 
 ## Building and testing
 
@@ -129,25 +135,31 @@ calls it.
 `make signoff` builds everything from a clean checkout to GDS, then runs
 `signoff run signoff/lpm.toml` and the project's own scripts on the routed
 block: the floorplan check, `make fourstate`, `make scan-shift`, `make
-idle-power`, `make views` and `make reports`. It is outside CI. From an empty
-build folder the flow took about 2.5 hours (runs 35 to 37: global route 4,155
-s, most of it hold repair on one thread; detailed route 3,527 s; the ECO
-stage 407 s), the sign-off command 1,105 s on ten jobs, and the scripts about
-22 minutes (run 38). `make signoff SIGNOFF_ARGS=--record` also writes
-runs/signoff.csv. The flow's stages are synthesis, floorplan, grid,
-placement, scan, clock tree, global route, detailed route, ECO, final and
-GDS. The ECO stage extracts the routed block in a session of its own, meets
-slew, setup and hold misses on those parasitics by threshold swaps, which keep
-every wire and are made on the routed database by `flow/eco_apply.tcl`, and
-adds cells and routes the whole block again only where swaps cannot. Both
-routing stages run on twelve threads, pinned in the Makefile, since the router
-repeats its result only at the same thread count. Every stage saves its
-database under `build/flow` and is redone only when the content of its inputs
-changes.
+idle-power`, `make views`, `make reports` and `make hold-buffers`, which
+holds the final block to 2,500 hold buffers. It is outside CI. From an empty
+build folder the flow took 67 minutes in run 49 (clock tree 262 s, global
+route 618 s, detailed route 2,355 s on twelve threads, ECO stage 307 s), the
+sign-off command 1,030 s on eight jobs, and the scripts about 20 minutes.
+`make signoff SIGNOFF_ARGS=--record` also writes runs/signoff.csv. The flow's
+stages are synthesis, floorplan, grid, placement, scan, clock tree, global
+route, detailed route, ECO, final and GDS. The scan stage stitches the chains
+in placement order, and the clock tree stage stitches them again in the
+order of the tree. Global route repairs hold once per class of endpoint,
+each with its own margin. The ECO stage extracts the routed block in a
+session of its own, meets slew, setup and hold misses on those parasitics by
+threshold swaps, which keep every wire and are made on the routed database
+by `flow/eco_apply.tcl`, and adds cells and routes the whole block again only
+where swaps cannot. Both routing stages run on twelve threads, pinned in the
+Makefile, since the router repeats its result only at the same thread count;
+one detailed route holds about 25 GB. Every stage saves its database under
+`build/flow` and is redone only when the content of its inputs changes.
 
 Other targets: `make flow`, `make gds`, `make ir` (the flow's IR estimate fed at
 the block pins), `make image`, `make image-route`, `make clock-report`
-(insertion delay and skew by sink group at SS, TT and FF), `make
+(insertion delay, skew by sink group and clock network power at SS, TT and
+FF), `make hold-buffers` (hold buffers by the kind of endpoint they reach),
+`make hold-shift` (the hold slack that detailed routing takes from global
+route, by class of endpoint), `make
 place-reports`, `make fourstate`, `make scan-shift`, `make idle-power`, and the
 `-bad` form of each own check, which must see each bad input fail.
 
@@ -187,7 +199,7 @@ checks it. `make reports` writes the routed block's reports into
 | tb/ | self-checking testbench and the SRAM model |
 | constraints/ | SDC by mode (func, shift) |
 | flow/, Makefile | the flow as a Tcl library driven by make |
-| scripts/ | the project's own checks and reports: floorplan, four-state reset, scan shift, idle power, clock report, views, timing and IR reports |
+| scripts/ | the project's own checks and reports: floorplan, four-state reset, scan shift, idle power, clock report, hold buffers, hold shift, views, timing and IR reports |
 | tests/cases/ | bad inputs of the project's own checks |
 | signoff/ | sign-off configuration, the specification's locked limits, pending misses |
 | runs/ | runs table, run records, report excerpts, and signoff.csv (written by `signoff run signoff/lpm.toml --record`) |
