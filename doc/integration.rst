@@ -75,7 +75,10 @@ pin is 1.49 mA (VDD, north, at x = 11.392 um).
 The grid was sized for about 2.0% of drop with this feed (block
 specification, section 8.5). With every pin held at the supply, sign-off IR of
 the signed-off block gives a worst static drop of 2.22% (14.0 mV, VDD) and
-2.21% (13.9 mV, VSS) at SS, against the specification's 2.5% (run 38).
+2.21% (13.9 mV, VSS) at SS, against the specification's 2.5% (run 38). The
+block of release 1.1 (run 49, not signed off) draws 102.2 mA per net, of
+which the north pins give 77.8 mA (VDD) and 77.5 mA (VSS), and drops 2.21%
+(13.9 mV) on each rail.
 
 The top level's own drop, from its supply to the block's pins, adds to the
 block's, so the chip's budget for that drop is its total budget less the
@@ -159,16 +162,20 @@ sign-off configuration both state the budget as 40% of the chain clock's
 period, so the two give the same 800 ps for the cfg_clk chain. That value is
 the right one, because the ports of that chain launch into and capture from
 cfg_clk flops, whose period is 2 ns, and a fixed 400 ps would hold the top
-level's scan wiring to the core_clk period for no path that needs it. In shift mode both clock ports are driven by the tester at
-10 ns, and the lookup and AXI4-Lite ports keep their func-mode budgets in ps.
+level's scan wiring to the core_clk period for no path that needs it.
+
+In shift mode both clock ports are driven by the tester at 10 ns, and the lookup and AXI4-Lite ports keep their func-mode budgets in ps.
 The minimum external delay of every port is 0 ps, so hold at the ports is
 timed against an input that changes right at the clock edge.
 
-The scan inputs have the least hold room of any port in func mode: 5.3 ps
-(SS), 3.3 ps (TT) and 1.6 ps (FF) from scan_in to the first flop of a chain
-(run 38, timing report of ``make reports``).
-The top level's scan sources must therefore reach the pins no earlier than
-the clock edge at the block's clock port, as the budget assumes.
+On the signed-off block of release 1.0 the scan inputs have the least hold
+room of any port in func mode: 5.3 ps (SS), 3.3 ps (TT) and 1.6 ps (FF) from
+scan_in to the first flop of a chain (run 38, timing report of ``make
+reports``). On the block of release 1.1 (run 49, not signed off) the chain
+heads are repaired with a 45 ps margin and keep 16.2 ps at FF, and the least
+port hold room at FF is 14.1 ps, on the AXI4-Lite inputs. The top level's
+sources must therefore reach the pins no earlier than the clock edge at the
+block's clock port, as the budget assumes.
 
 6. Hand-off Views
 =================

@@ -844,7 +844,7 @@ scan paths: 5,894 of the hold buffers reach a scan input (SI), counted by
 ``make hold-buffers``. With the chains in clock tree order (section 7.2) and
 a hold margin for each class of endpoint (section 8.7), the block of run 49
 has 42,654, of them 1,370 clock buffers, 44 skew buffers and 2,170 hold
-buffers ({SI49} reaching a scan input), or 0.19 hold buffers per flop, within
+buffers (49 reaching a scan input), or 0.19 hold buffers per flop, within
 the allowance above.
 
 10. Verification

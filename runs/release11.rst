@@ -332,7 +332,13 @@ its wire destroyed, ``global_route -end_incremental``, ``detailed_route``)
 stopped at once with DRT-1231, a pin without an access point, which is the
 known trap of a detailed route on a routed block. The build was not repeated
 before the work landed, so the marker stands in signoff/pending with its
-place and cause, and release 1.1 is not signed off. {SCRIPTS49}
+place and cause, and release 1.1 is not signed off. Every project script passed on the block: the floorplan check, the
+four-state reset, scan shift (16 chains, 877 cycles), idle power (14.7% at
+SS, 11.3% at FF), the six view checks, the reports (hold +23.3, +15.2 and
++5.3 ps at SS, TT and FF, +16.2 ps from scan_in at FF) and the hold buffer
+count (2,170, 49 of them reaching an SI pin). Excerpts: runs/timing_run49.txt,
+runs/ir_run49.txt, runs/idle_power_run49.txt, runs/hold_buffers_run49.txt and
+runs/clock_report_run49.txt.
 
 10. Release 1.0 Against the Block of Run 49
 ===========================================
@@ -348,7 +354,7 @@ Figure                              Release 1.0           Run 49
 ==================================  ====================  ====================
 placed cells (taps excluded)        48,760                42,654
 hold buffers                        8,222                 2,170
-  reaching an SI pin                5,894                 {SI49}
+  reaching an SI pin                5,894                 49
 cell area                           8,222.7 um2           7,768.4 um2
 clock buffers                       1,395 + 15 gate       1,370 + 35 gate
                                                           + 9 leaf
@@ -365,7 +371,7 @@ idle over workload, SS / FF         14.6% / 11.2%         14.7% / 11.3%
 setup, SS / TT / FF                 +10.3 / +248.0 /      +20.9 / +265.9 /
                                     +347.0 ps             +337.5 ps
 hold, SS / TT / FF                  +5.3 / +3.3 / +1.6    +23.3 / +15.2 / +5.3
-scan_in hold, FF                    +1.6 ps               {SCANHOLD49}
+scan_in hold, FF                    +1.6 ps               +16.2 ps
 static IR drop, SS                  2.22%                 2.21%
 signal wire length                  527,472 um            520,095 um
 vias                                584,699               554,445

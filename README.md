@@ -19,21 +19,21 @@ edges, and the standard cells below.
 
 ## Status
 
-Release 1.0 (commit dcad37d) is the signed-off block. The flow of the
-main branch builds release 1.1, which is not signed off: `make signoff` from
-an empty build folder on a clean clone of commit 909e0ff gave `SIGNOFF FAIL
-lpm (not signed off): 27 passed; failed: routing`, with one router marker, a
-metal spacing of 18 x 14 nm on M3 between VSS and a scan_en leaf net, which
-the kit's DRC deck does not flag (run 49). Every other check passed, the
-goals of release 1.1 included, and every project script passed{SCRIPTS}.
-The marker stands in signoff/pending, so `make signoff` on this commit gives
-SIGNOFF OPEN, and the release run (`signoff run --release`) was not made,
-since its bars allow no pending row. Two earlier runs of the same kind missed
-on the clock pin slew at TT (74.8 ps and 62.7 ps against 60 ps, runs 46 and
-48), which the flow of 909e0ff meets (55.7 ps).
+Release 1.0 (commit dcad37d) is the signed-off block; it stays buildable
+from its commit, and its records are in runs/closure.rst (runs 35 to 42).
 
-Release 1.0 is commit dcad37d and stays buildable from it; its records are
-in runs/closure.rst (runs 35 to 42).
+The flow of the main branch builds release 1.1, which is not signed off.
+`make signoff` from an empty build folder on a clean clone of commit 909e0ff
+gave `SIGNOFF FAIL lpm (not signed off): 27 passed; failed: routing`, with
+one router marker, a metal spacing of 18 x 14 nm on M3 between VSS and a
+scan_en leaf net, which the kit's DRC deck does not flag (run 49). Every
+other check passed, the goals of release 1.1 included, and every project
+script passed: the floorplan check, the four-state reset, scan shift, idle
+power, the views, the reports and the hold buffer count. The marker now
+stands in signoff/pending, and the release run (`signoff run --release`) was
+not made, since its bars allow no open item. Two earlier runs of the same
+kind missed on the clock pin slew at TT (74.8 ps and 62.7 ps against 60 ps,
+runs 46 and 48), which the flow of 909e0ff meets (55.7 ps).
 
 What release 1.1 changed, on the RTL of release 1.0, each with its run
 (record in runs/release11.rst):
@@ -47,7 +47,7 @@ What release 1.1 changed, on the RTL of release 1.0, each with its run
 - The chains are stitched again after the clock tree, in the order of a
   depth-first walk of the tree, so consecutive flops share a leaf or a near
   branch point (specification 7.2). Hold buffers that reach a scan input
-  fell from 5,894 to {SI_BUFS}.
+  fell from 5,894 to 49.
 - Global route repairs hold once per class of endpoint with the margin that
   class lost to routing in release 1.0 (scan inputs 10 ps, register data
   15 ps, SRAM pins 25 ps, chain heads 45 ps; run 43, specification 8.7).
@@ -99,7 +99,7 @@ view and are estimates.
 | Register skew, core_clk, SS / TT / FF | 50 ps at SS (aim of release 1.1) | 79.2 / 55.6 / 44.7 ps | 52.0 / 46.3 / 42.8 ps |
 | Register latency, mean SS / FF | | 330.2 / 198.7 ps | 329.1 / 197.5 ps |
 | Placed cells, taps and fill excluded | about 50,000; at most 43,500 for 1.1 | 48,760 | 42,654 |
-| Hold buffers | at most 2,500 for 1.1 | 8,222 (5,894 reaching SI) | 2,170 ({SI49} reaching SI) |
+| Hold buffers | at most 2,500 for 1.1 | 8,222 (5,894 reaching SI) | 2,170 (49 reaching SI) |
 | Standard-cell area | at most 7,850 um2 for 1.1 | 8,222.7 um2 | 7,768.4 um2 |
 | Clock power, SS (sign-off, workload) | | 3.84 mW | 3.77 mW |
 | Clock power, SS / FF (clock report, default activity) | | 9.98 / 16.64 mW | 10.24 / 17.08 mW |
