@@ -38,7 +38,8 @@ to 50 are the work of release 1.1 (record release11.rst): runs 43, 44 and
 the floorplan to global route with the flow of commit e3a581a, and runs 46,
 48 and 49 are ``make signoff`` from an empty build folder on clean clones of
 e3a581a, 629ff32 and 909e0ff. Run 50 is ``make ci`` on a clean clone of the
-commit that records them. The DRC column of runs 46 to 49 is sign-off's
+commit that records them, and run 51 sign-off of run 49's block with its
+router marker on the pending list. The DRC column of runs 46 to 49 is sign-off's
 router marker count.
 
 ===  ==========================================  ========  ========  =========  ========  ===  ==========  ===============  =================
@@ -94,4 +95,5 @@ Run  Stage                                       WNS (ps)  TNS (ps)  Hold (ps)  
 48   make signoff from empty, 629ff32, fails     +13.9     0         +5.5       0         0    7,776.6     37,021 / 42,753  release11.rst
 49   make signoff from empty, 909e0ff, fails     +20.9     0         +5.3       0         1    7,768.4     37,021 / 42,654  release11.rst
 50   make ci on a clean clone                                                                                               release11.rst
+51   sign-off of run 49's block, pending row     +20.9     0         +5.3       0         1    7,768.4     37,021 / 42,654  release11.rst
 ===  ==========================================  ========  ========  =========  ========  ===  ==========  ===============  =================

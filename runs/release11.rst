@@ -386,3 +386,24 @@ of standard-cell workload power against release 1.0's 9.76 mW. The hold
 buffer count, 2,170 against 2,500, is the project's own (``make
 hold-buffers``). Register skew at SS is 52.0 ps against the aim of 50 ps.
 The one miss is the router marker of section 9.
+
+11. Pending Row, CI (Runs 50 and 51)
+====================================
+
+``.ci/run`` on a clean clone of commit 0c7379b, with an empty home folder,
+passed in about 520 s beside other runs (run 50): lock, design, bench,
+coverage and mutants, the flow through scan stitching, the floorplan and
+place checks with their bad inputs, the placed timing report and the early
+sign-off.
+
+With the marker in signoff/pending, ``signoff run signoff/lpm.toml`` on run
+49's block and commit 25a1536 (run 51, its own output folder) gave:
+
+::
+
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF OPEN lpm (not signed off): 28 passed; open: routing; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Release 1.1 is therefore not signed off, and its release run was not made.
+Release 1.0 (dcad37d) remains the signed-off block.

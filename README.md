@@ -30,8 +30,10 @@ scan_en leaf net, which the kit's DRC deck does not flag (run 49). Every
 other check passed, the goals of release 1.1 included, and every project
 script passed: the floorplan check, the four-state reset, scan shift, idle
 power, the views, the reports and the hold buffer count. The marker now
-stands in signoff/pending, and the release run (`signoff run --release`) was
-not made, since its bars allow no open item. Two earlier runs of the same
+stands in signoff/pending, and `signoff run signoff/lpm.toml` on the same
+block then gave `SIGNOFF OPEN lpm (not signed off): 28 passed; open:
+routing` (run 51). The release run (`signoff run --release`) was not made,
+since its bars allow no open item. Two earlier runs of the same
 kind missed on the clock pin slew at TT (74.8 ps and 62.7 ps against 60 ps,
 runs 46 and 48), which the flow of 909e0ff meets (55.7 ps).
 
@@ -128,8 +130,8 @@ It runs `signoff run signoff/lpm.toml --only
 lock,design,bench,coverage,mutants`, then the flow through placement and scan
 stitching from an empty build folder with its checks: the place check, the
 floorplan check and its bad inputs, the placed timing report, and `signoff run
-signoff/lpm.toml --early` on the stitched database. It took 726 s on a
-clean clone of commit dcad37d, release 1.0 (run 42). `.ci/run` installs what it needs and
+signoff/lpm.toml --early` on the stitched database. It took about 520 s on a
+clean clone of commit 0c7379b beside other runs (run 50). `.ci/run` installs what it needs and
 calls it.
 
 `make signoff` builds everything from a clean checkout to GDS, then runs
