@@ -2,9 +2,9 @@
 .. release11.rst   Release 1.1: hold buffers and clock tree
 .. ------------------------------------------------------------------
 
-=======================================
+========================================
 Release 1.1: Hold Buffers and Clock Tree
-=======================================
+========================================
 
 Release 1.0 (commit dcad37d) carried 8,222 hold buffers in 48,760 placed
 cells, 5,894 of them on paths that reach a scan input (SI), and 79.2 ps of
@@ -104,20 +104,19 @@ what routing took from the hold slack of each class. The figures are over the
 endpoints within 40 ps of hold at global route (ps, func mode, scan_en free as
 in the flow).
 
-=================================  ======  =========  =====  ======  ======
-Class                              Corner  Endpoints  Mean   1st     Worst
-                                           near                  pctile
-=================================  ======  =========  =====  ======  ======
-scan inputs (SI)                   FF      10,637     -0.6   -3.6    -9.7
-scan inputs, launch on same leaf   FF      7,666      -0.6   -2.7    -7.6
-scan inputs, other leaf            FF      2,971      -0.5   -6.0    -9.7
-register data                      SS      26         -7.8   -14.7   -14.7
-register data                      FF      3,420      +0.8   -7.7    -10.1
-SRAM pins                          FF      713        -3.8   -21.5   -23.3
-scan_in to the first flop          SS      4          -22.3  -42.1   -42.1
-scan_in to the first flop          FF      14         -13.4  -30.7   -30.7
-other input ports                  FF      125        +0.1   -3.9    -8.1
-=================================  ======  =========  =====  ======  ======
+=================================  ======  =========  =====  =======  ======
+Class                              Corner  Near       Mean   1st pct  Worst
+=================================  ======  =========  =====  =======  ======
+scan inputs (SI)                   FF      10,637     -0.6   -3.6     -9.7
+scan inputs, launch on same leaf   FF      7,666      -0.6   -2.7     -7.6
+scan inputs, other leaf            FF      2,971      -0.5   -6.0     -9.7
+register data                      SS      26         -7.8   -14.7    -14.7
+register data                      FF      3,420      +0.8   -7.7     -10.1
+SRAM pins                          FF      713        -3.8   -21.5    -23.3
+scan_in to the first flop          SS      4          -22.3  -42.1    -42.1
+scan_in to the first flop          FF      14         -13.4  -30.7    -30.7
+other input ports                  FF      125        +0.1   -3.9     -8.1
+=================================  ======  =========  =====  =======  ======
 
 Release 1.0 repaired every endpoint to 20 ps. The scan inputs, two thirds of
 the endpoints near the margin, lost under 10 ps, while the SRAM write data and
@@ -244,18 +243,17 @@ commit 629ff32.
 what routing took from each class with the margins of specification 8.7
 (func mode, endpoints within 40 ps at global route, ps).
 
-===================================  ======  =========  =====  ======  ======  ======
-Class                                Corner  Endpoints  Mean   1st     Worst   Margin
-                                             near              pctile
-===================================  ======  =========  =====  ======  ======  ======
-scan inputs (SI)                     FF      10,538     -0.4   -3.1    -10.5   10
-scan inputs, launch on same leaf     FF      9,706      -0.4   -2.7    -7.8    10
-scan inputs, other leaf              FF      832        -0.1   -5.1    -10.5   10
-register data                        TT      1,587      -1.0   -9.7    -18.7   15
-register data                        FF      3,483      -0.4   -11.2   -16.9   15
-SRAM pins                            FF      599        -1.4   -7.5    -10.0   25
-other input ports                    FF      127        +0.8   -7.9    -9.0    45
-===================================  ======  =========  =====  ======  ======  ======
+===================================  ======  =========  =====  =======  ======  ======
+Class                                Corner  Near       Mean   1st pct  Worst   Margin
+===================================  ======  =========  =====  =======  ======  ======
+scan inputs (SI)                     FF      10,538     -0.4   -3.1     -10.5   10
+scan inputs, launch on same leaf     FF      9,706      -0.4   -2.7     -7.8    10
+scan inputs, other leaf              FF      832        -0.1   -5.1     -10.5   10
+register data                        TT      1,587      -1.0   -9.7     -18.7   15
+register data                        FF      3,483      -0.4   -11.2    -16.9   15
+SRAM pins                            FF      599        -1.4   -7.5     -10.0   25
+other input ports                    FF      127        +0.8   -7.9     -9.0    45
+===================================  ======  =========  =====  =======  ======  ======
 
 The chain heads were not within 40 ps at global route. Their worst path
 went from 60.7 to 28.9 ps at SS and from 45.7 to 18.1 ps at FF. With the tree
