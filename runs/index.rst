@@ -87,7 +87,7 @@ Run  Stage                                       WNS (ps)  TNS (ps)  Hold (ps)  
 40   make signoff of release 1.0 (dcad37d)       +10.3     0         +1.6       0         0    8,222.7     37,021 / 48,760  closure.rst
 41   signoff --release of release 1.0            +10.3     0         +1.6       0         0    8,222.7     37,021 / 48,760  closure.rst
 42   make ci on a clean clone of dcad37d                                                                                    closure.rst
-43   release 1.0 skew, hold buffers, shift                                                                                rerelease11.rst
+43   release 1.0 skew, hold buffers, shift                                                                                  release11.rst
 44   clock tree trials on run 35's scan stage                                                                               release11.rst
 45   rebuild, floorplan to global route          +38.0     0         +10.4      0              7,773.5     37,029 / 42,727  release11.rst
 46   make signoff from empty, e3a581a, fails     +19.3     0         +5.8       0         0    7,773.5     37,021 / 42,727  release11.rst
