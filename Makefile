@@ -46,7 +46,7 @@ endef
 
 
 .PHONY: all flow tech synth floorplan pdn place scan cts grt route eco final gds place-check floorplan-check \
-        ir place-reports image image-route floorplan-check-bad place-check-bad signoff-early signoff \
+        ir place-reports image image-route image-window floorplan-check-bad place-check-bad route-fix-bad signoff-early signoff \
         ci ci-flow clean-flow FORCE
 
 all: flow
@@ -81,7 +81,7 @@ $(STAMPS)/grt.sum: $(OUT_DIR)/6_cts.odb FORCE
 	@$(STAMP) $@ $< flow/grt.tcl $(FLOW_TCL) $(SDC)
 
 $(STAMPS)/route.sum: $(OUT_DIR)/7_1_grt.odb FORCE
-	@$(STAMP) $@ $< flow/route.tcl $(FLOW_TCL)
+	@$(STAMP) $@ $< flow/route.tcl flow/route_fix.tcl flow/route_fix_session.tcl $(FLOW_TCL)
 
 $(STAMPS)/eco.sum: $(OUT_DIR)/7_route.odb FORCE
 	@$(STAMP) $@ $< flow/extract.tcl flow/eco.tcl flow/eco_apply.tcl $(FLOW_TCL) $(SDC)
@@ -130,11 +130,12 @@ $(OUT_DIR)/7_1_grt.odb: $(STAMPS)/grt.sum
 	$(call run_stage,grt,$(OPENROAD) flow/grt.tcl)
 
 # the router gives the same result only at the same thread count, so both
-# routing stages pin it
+# routing stages pin it; markers left by detailed routing are rerouted
 ROUTE_THREADS := 12
 route: $(OUT_DIR)/7_route.odb
 $(OUT_DIR)/7_route.odb: $(STAMPS)/route.sum
 	$(call run_stage,route,env FLOW_THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/route.tcl)
+	$(call run_stage,route-fix,env FLOW_THREADS=$(ROUTE_THREADS) tclsh flow/route_fix.tcl)
 
 # setup, hold, slew and input buffers on extracted parasitics; threshold
 # swaps alone are listed and then made on the routed block by eco_apply
@@ -169,6 +170,10 @@ floorplan-check-bad: $(OUT_DIR)/5_scan.odb
 
 place-check-bad: $(OUT_DIR)/5_scan.odb
 	@tclsh flow/expect_failures.tcl place
+
+# the reroute stage must stop on each bad router report
+route-fix-bad:
+	@tclsh flow/route_fix.tcl -bad
 
 # timing of the placed block with scan_en held low, for the RTL
 place-reports: $(OUT_DIR)/4_place.odb
@@ -215,12 +220,19 @@ $(OUT_DIR)/lpm_route.png: $(OUT_DIR)/8_final.odb flow/image.py
 	$(call run_stage,image-route,klayout -zz -r flow/image.py -rd def_file=$(OUT_DIR)/8_final.def \
 	    -rd png=$@ -rd tech=$(TECH_DIR) -rd platform=$(PLATFORM) -rd routed=1)
 
+# M1 to M4 of the final block in WINDOW=X0,Y0,X1,Y1 um, with a ring at MARKER=X,Y
+image-window: $(OUT_DIR)/8_final.odb flow/image.py
+	$(call run_stage,image-window,klayout -zz -r flow/image.py -rd def_file=$(OUT_DIR)/8_final.def \
+	    -rd png=$(OUT_DIR)/lpm_window.png -rd tech=$(TECH_DIR) -rd platform=$(PLATFORM) \
+	    -rd window=$(WINDOW) $(if $(MARKER),-rd marker=$(MARKER)))
+
 # ------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------
 
 # The flow through placement, then its checks side by side, two threads each
-CHECKS := place-check floorplan-check floorplan-check-bad place-check-bad signoff-early place-reports
+CHECKS := place-check floorplan-check floorplan-check-bad place-check-bad signoff-early place-reports \
+          route-fix-bad
 
 ci-flow: flow scan
 	$(MAKE) -j 5 FLOW_THREADS=2 SIGNOFF_JOBS=6 $(CHECKS)

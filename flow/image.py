@@ -3,6 +3,7 @@
 # ------------------------------------------------------------------
 #
 # klayout -zz -r flow/image.py -rd def_file=DEF -rd png=PNG -rd tech=DIR -rd platform=DIR
+#     [-rd routed=1] [-rd window=X0,Y0,X1,Y1 -rd marker=X,Y]
 
 import glob
 import os
@@ -58,6 +59,21 @@ if globals().get("routed", "0") == "1":
     ]
     drawn = wires + drawn
 
+# a window in um draws every layer from M1 to M4 in full, and a marker
+window = globals().get("window")
+if window:
+    drawn = [
+        ("M1",      19, 0,   "#7a7a7a", "#c0c0c0", 1, None),
+        ("M1.PIN",  19, 251, "#7a7a7a", "#7a7a7a", 2, None),
+        ("M2",      20, 0,   "#2b5fb4", "#9db8e8", 2, None),
+        ("M2.PIN",  20, 251, "#c02060", "#e080a0", 0, None),
+        ("V2",      25, 0,   "#000000", "#000000", 0, None),
+        ("M3",      30, 0,   "#3c9a3c", "#a8dca8", 3, None),
+        ("V3",      35, 0,   "#6a1b9a", "#6a1b9a", 0, None),
+        ("M4",      40, 0,   "#d08a2c", "#f0c890", 5, None),
+        ("OUTLINE", 236, 0,  "#000000", "#000000", 1, None),
+    ]
+
 for name, layer, datatype, frame, fill, dither, level in drawn:
     node = pya.LayerPropertiesNode()
     node.source = f"{layer}/{datatype}@1"
@@ -70,7 +86,17 @@ for name, layer, datatype, frame, fill, dither, level in drawn:
         node.upper_hier_level = level
     view.insert_layer(view.end_layers(), node)
 
-view.zoom_fit()
+if window:
+    x0, y0, x1, y1 = (float(value) for value in window.split(","))
+    view.zoom_box(pya.DBox(x0, y0, x1, y1))
+    if globals().get("marker"):
+        x, y = (float(value) for value in marker.split(","))
+        ring = pya.Marker(view)
+        ring.set(pya.DBox(x - 0.03, y - 0.03, x + 0.03, y + 0.03))
+        ring.color = 0xff0000
+        ring.line_width = 3
+else:
+    view.zoom_fit()
 view.save_image(png, 800, 600)
 size = os.path.getsize(png)
 print(f"image.py: {png}, {size} bytes")

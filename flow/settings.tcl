@@ -111,6 +111,8 @@ set route(layer_adjustment) 0.25
 # The margins of the repair at global route are set in grt.tcl, so that
 # trials of them restage from global route alone.
 set route(end_iteration)    64
+# half widths in um of the windows rerouted around router markers, a round each
+set route(fix_windows)      {1.0 2.0 4.0}
 set route(port_buffer)      BUFx4_ASAP7_75t_L
 
 # ------------------------------------------------------------------
