@@ -7,12 +7,12 @@
 #
 # Tables go to CLOCK_REPORT_DIR, build/clock_report unless it is set.
 
-set root [file normalize [file join [file dirname [info script]] .. ..]]
-cd $root
-set out_dir    [expr {[info exists env(OUT_DIR)] ? $env(OUT_DIR) : "build/flow"}]
-set tech_dir   [expr {[info exists env(TECH_DIR)] ? $env(TECH_DIR) : "build/tech"}]
-set flow_home  [expr {[info exists env(FLOW_HOME)] ? $env(FLOW_HOME) : "/opt/orfs/flow"}]
-set report_dir [expr {[info exists env(CLOCK_REPORT_DIR)] ? $env(CLOCK_REPORT_DIR) : "build/clock_report"}]
+source [file join [file dirname [info script]] .. lib common.tcl]
+cd $project_root
+set out_dir    [setting OUT_DIR build/flow]
+set tech_dir   [setting TECH_DIR build/tech]
+set flow_home  [setting FLOW_HOME /opt/orfs/flow]
+set report_dir [setting CLOCK_REPORT_DIR build/clock_report]
 set script_start [clock seconds]
 
 # ------------------------------------------------------------------
@@ -82,28 +82,8 @@ set cell_kinds {
     cells             "cells"
 }
 
-proc stop {message} {
-    foreach line [split $message \n] { puts "FAIL: $line" }
-    exit 1
-}
-
-proc read_text {file} {
-    set channel [open $file r]
-    set text [read $channel]
-    close $channel
-    return $text
-}
-
-proc write_text {file text} {
-    set channel [open $file w]
-    puts -nonewline $channel $text
-    close $channel
-}
-
-foreach tool {openroad timeout sh} {
-    if {[auto_execok $tool] eq ""} { stop "$tool is not on the PATH" }
-}
-if {![file readable $corner_script]} { stop "$corner_script is missing" }
+need_tools {openroad timeout sh}
+need_files [list $corner_script]
 
 # ------------------------------------------------------------------
 # Group table
@@ -124,64 +104,25 @@ proc parse_groups {lines} {
 }
 
 # ------------------------------------------------------------------
-# Sessions
-# ------------------------------------------------------------------
-
-# run commands side by side, each with its own log; returns the exit codes
-proc run_parallel {jobs limit} {
-    set codes {}
-    set running {}
-    set pending $jobs
-    while {[llength $pending] || [dict size $running]} {
-        while {[llength $pending] && [dict size $running] < $limit} {
-            set pending [lassign $pending name log command]
-            dict set running $name [open "|sh -c [list "exec $command > $log 2>&1"]" r]
-        }
-        set name [lindex [dict keys $running] 0]
-        set channel [dict get $running $name]
-        read $channel
-        set code 0
-        if {[catch {close $channel}]} {
-            set code [expr {[lindex $::errorCode 0] eq "CHILDSTATUS" ? [lindex $::errorCode 2] : -1}]
-        }
-        dict set codes $name $code
-        dict unset running $name
-    }
-    return $codes
-}
-
-# ------------------------------------------------------------------
 # Result files
 # ------------------------------------------------------------------
 
 # kind of line, its field count, the fields that hold numbers and those
-# that hold a number or '-'
+# that may hold '-' instead
 set result_fields {
-    group {11 {3 4 5 6 7 8} {9 10}}
-    clock {6 {2 3 4 5} {}}
-    gate  {7 {3 4 5 6} {}}
-    port  {9 {2 3 5 7 8} {}}
-    cells {3 {2} {}}
-    power {6 {2 3 4 5} {}}
+    group {11 {3 4 5 6 7 8} {9 - 10 -}}
+    clock {6  {2 3 4 5}     {}}
+    gate  {7  {3 4 5 6}     {}}
+    port  {9  {2 3 5 7 8}   {}}
+    cells {3  {2}           {}}
+    power {6  {2 3 4 5}     {}}
 }
 
 proc parse_result {file groups} {
     global result_fields clocks cell_kinds
-    if {![file readable $file]} { error "$file is missing" }
     set parsed {}
-    foreach line [split [read_text $file] \n] {
-        if {$line eq ""} continue
-        if {[catch {llength $line} count] || ![dict exists $result_fields [lindex $line 0]]} {
-            error "unparsed line '$line' in $file"
-        }
-        lassign [dict get $result_fields [lindex $line 0]] fields numbers optional
-        if {$count != $fields} { error "unparsed line '$line' in $file" }
-        foreach index [concat $numbers $optional] {
-            set value [lindex $line $index]
-            if {![string is double -strict $value] && ($index ni $optional || $value ne "-")} {
-                error "unparsed line '$line' in $file"
-            }
-        }
+    foreach line [result_lines $file] {
+        check_fields $line $result_fields $file
         switch [lindex $line 0] {
             group { dict set parsed group [lindex $line 1] [lindex $line 2] [lrange $line 3 end] }
             clock { dict set parsed clock [lindex $line 1] [lrange $line 2 end] }
@@ -229,17 +170,9 @@ proc run_report {stage work {changes {}}} {
         if {[dict exists $changes $key]} { set $key [dict get $changes $key] }
     }
     if {[dict exists $changes corners]} { set run_corners [dict get $changes corners] }
-    foreach file [concat $database $spef $tech_dir/set_rc.tcl $tech_dir/lib/fakeram_256x128.lib] {
-        if {![file readable $file]} { error "$file is missing" }
-    }
-    if {$spef ne "" && [file mtime $spef] < [file mtime $database]} { error "$spef is older than $database" }
-    foreach corner $run_corners {
-        if {$corner ni $corners} { error "corner $corner is not one of [join $corners {, }]" }
-        set libraries [glob -nocomplain $tech_dir/lib/asap7sc7p5t_*_${corner}_nldm_*.lib]
-        if {[llength $libraries] != 15} {
-            error "[llength $libraries] Liberty files of corner $corner in $tech_dir/lib, 15 expected"
-        }
-    }
+    need_files [concat $database $spef $tech_dir/set_rc.tcl $tech_dir/lib/fakeram_256x128.lib] error
+    if {$spef ne ""} { need_newer $spef $database error }
+    need_liberty $run_corners $corners $tech_dir error
 
     set lines [split $group_table \n]
     if {[dict exists $changes drop]} {
@@ -287,18 +220,12 @@ proc run_report {stage work {changes {}}} {
             continue
         }
         if {$code != 0} {
-            set text [read_text $log]
-            set found [regexp -all -inline -line {^FAIL: .*$} $text]
-            if {![llength $found]} { set found [regexp -all -inline -line {^(?:\[ERROR .*|Error: .*)$} $text] }
+            set found [log_faults $log]
             lappend found "the $corner session ended with exit code $code, log in $log"
-            foreach line $found { lappend failures "$corner: [regsub {^FAIL: } $line {}]" }
+            foreach line $found { lappend failures "$corner: $line" }
             continue
         }
-        if {[dict exists $changes result]} {
-            set channel [open $work/$corner.result a]
-            puts $channel [join [dict get $changes result] \n]
-            close $channel
-        }
+        if {[dict exists $changes result]} { append_lines $work/$corner.result [dict get $changes result] }
         if {[catch {parse_result $work/$corner.result $groups} parsed]} {
             lappend failures "$corner: $parsed"
         } else {
@@ -499,16 +426,14 @@ if {$argv ne "-bad"} {
 # clock whose gate inputs are counted in its mean), drop_power (a group
 # whose row of the power report is dropped in memory) and result (a line
 # added to the result files).
-set cases [lsort [glob -nocomplain tests/cases/clock_report_*.txt]]
-if {![llength $cases]} { stop "no bad inputs in tests/cases" }
+set cases [bad_cases clock_report_*.txt]
 set failed 0
 foreach case $cases {
     set name [file rootname [file tail $case]]
-    set expected ""
     set stage 6_cts
     set changes {corners FF}
-    foreach line [split [read_text $case] \n] {
-        if {[regexp {^# expect (.+)$} $line -> expected] || [regexp {^\s*(#.*)?$} $line]} continue
+    lassign [case_lines $case] expected lines
+    foreach line $lines {
         if {[regexp {^stage\s+(\S+)$} $line -> stage]} continue
         if {[regexp {^(database|spef|corners|unplace|count_gates|drop_power)\s+(.+)$} $line -> key value]} {
             dict set changes $key [string trim $value]
@@ -521,22 +446,8 @@ foreach case $cases {
     if {$expected eq ""} { stop "$case gives no expected failure" }
 
     set work $report_dir/bad/$name
-    if {[catch {run_report $stage $work $changes} message]} {
-        set lines {}
-        foreach line [split $message \n] { lappend lines "FAIL: $line" }
-        set named [expr {[string first $expected $message] >= 0}]
-    } else {
-        set lines [list "the report passed"]
-        set named 0
-    }
-    if {$named} {
-        puts "PASS $name: the report failed with '$expected'"
-        foreach line [lrange $lines 0 2] { puts "  $line" }
-    } else {
-        puts [join $lines \n]
-        puts "FAIL $name: the report did not fail with '$expected'"
-        incr failed
-    }
+    set caught [catch {run_report $stage $work $changes} message]
+    if {![refused_by_error $name $expected $caught $message report]} { incr failed }
 }
 puts [format "%d of %d bad inputs failed as expected, %d s" [expr {[llength $cases] - $failed}] \
     [llength $cases] [expr {[clock seconds] - $script_start}]]

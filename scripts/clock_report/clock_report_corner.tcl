@@ -3,6 +3,7 @@
 # ------------------------------------------------------------------
 
 source flow/common.tcl
+source [file join [file dirname [info script]] .. lib common.tcl]
 
 set corner      $::env(CLOCK_REPORT_CORNER)
 set stage       $::env(CLOCK_REPORT_STAGE)
@@ -10,21 +11,13 @@ set database    $::env(CLOCK_REPORT_DB)
 set spef        $::env(CLOCK_REPORT_SPEF)
 set groups_file $::env(CLOCK_REPORT_GROUPS)
 set result      $::env(CLOCK_REPORT_RESULT)
-set unplace     [expr {[info exists ::env(CLOCK_REPORT_UNPLACE)] ? $::env(CLOCK_REPORT_UNPLACE) : ""}]
-set count_gates [expr {[info exists ::env(CLOCK_REPORT_COUNT_GATES)] ? $::env(CLOCK_REPORT_COUNT_GATES) : ""}]
-set drop_power  [expr {[info exists ::env(CLOCK_REPORT_DROP_POWER)] ? $::env(CLOCK_REPORT_DROP_POWER) : ""}]
+set unplace     [setting CLOCK_REPORT_UNPLACE ""]
+set count_gates [setting CLOCK_REPORT_COUNT_GATES ""]
+set drop_power  [setting CLOCK_REPORT_DROP_POWER ""]
 
 set repair_limit   $::env(CLOCK_REPORT_REPAIR_LIMIT)
 set port_limit     $::env(CLOCK_REPORT_PORT_LIMIT)
 set mean_tolerance $::env(CLOCK_REPORT_MEAN_TOLERANCE)
-
-# every fault is printed before the session stops
-proc fail_all {faults} {
-    if {![llength $faults]} return
-    foreach fault [lrange $faults 0 19] { puts "FAIL: $fault" }
-    if {[llength $faults] > 20} { puts "FAIL: [expr {[llength $faults] - 20}] more faults" }
-    exit 1
-}
 
 # names as the netlist spells them, without the database's escapes
 proc plain {name} { return [string map {\\ {}} $name] }
@@ -37,12 +30,10 @@ read_db $database
 # ------------------------------------------------------------------
 
 set groups {}
-set channel [open $groups_file r]
-foreach line [split [read $channel] \n] {
+foreach line [split [read_text $groups_file] \n] {
     if {[string trim $line] eq ""} continue
     dict set groups [lindex $line 0] [lrange $line 1 end]
 }
-close $channel
 
 # SRAM clock pins and register clock pins, clock gates aside
 set sinks {}
@@ -86,7 +77,7 @@ if {[llength $ungrouped]} {
 dict for {group names} $members {
     if {![llength $names]} { lappend faults "group $group matches no register" }
 }
-fail_all $faults
+stop_faults $faults
 
 # A bad input unplaces the first register of a group, in memory only.
 if {$unplace ne ""} {
@@ -208,7 +199,7 @@ dict for {name item} $sinks {
         dict set latencies $name $found
     }
 }
-fail_all $faults
+stop_faults $faults
 
 proc statistics {values} {
     set sum [tcl::mathop::+ {*}$values]
@@ -263,7 +254,7 @@ dict for {group names} $members {
             {*}$gate_figures]
     }
 }
-fail_all $faults
+stop_faults $faults
 
 # registers alone, SRAMs left out as in the measure
 set register_latencies {}
@@ -324,9 +315,7 @@ foreach clock {core_clk cfg_clk} {
 # The report is kept beside the result for reading.
 set power_file [file rootname $result].power
 report_power -scene $corner -digits 4 > $power_file
-set channel [open $power_file r]
-set power_lines [split [read $channel] \n]
-close $channel
+set power_lines [split [read_text $power_file] \n]
 
 # A bad input drops one group's row of the report, in memory only.
 if {$drop_power ne ""} {
@@ -379,8 +368,5 @@ foreach inst [[block] getInsts] {
 }
 dict for {kind count} $counts { lappend lines [list cells $kind $count] }
 
-set channel [open $result.tmp w]
-puts $channel [join $lines \n]
-close $channel
-file rename -force $result.tmp $result
+write_result $result $lines
 puts "clock report: $corner written to $result"

@@ -5,15 +5,11 @@
 # tclsh scripts/fourstate/fourstate.tcl          the check
 # tclsh scripts/fourstate/fourstate.tcl -bad     each bad input must fail
 
-set root [file normalize [file join [file dirname [info script]] .. ..]]
-cd $root
+source [file join [file dirname [info script]] .. lib common.tcl]
+cd $project_root
+set check_name fourstate
 set work build/checks/fourstate
 file mkdir $work
-
-proc stop {message} {
-    puts "FAIL fourstate: $message"
-    exit 1
-}
 
 if {$argv ni {{} -bad}} { stop "unknown arguments '$argv'" }
 
@@ -21,45 +17,27 @@ if {$argv ni {{} -bad}} { stop "unknown arguments '$argv'" }
 # Tools and sources
 # ------------------------------------------------------------------
 
-foreach tool {iverilog vvp timeout} {
-    if {[auto_execok $tool] eq ""} { stop "$tool is not on the PATH" }
-}
+need_tools {iverilog vvp timeout}
 if {[catch {package require json}]} { stop "the Tcl json package is missing" }
-
-# Icarus 12 leaves the kit's delayed timing-check nets undriven
-set version [lindex [split [exec iverilog -V 2>@1] \n] 0]
-if {![regexp {version (\d+)\.} $version -> major] || $major < 13} {
-    stop "Icarus Verilog 13 or later is needed, found '$version'"
-}
-
-proc read_text {file} {
-    set channel [open $file r]
-    set text [read $channel]
-    close $channel
-    return $text
-}
+need_icarus 13
 
 if {[catch {dict get [json::json2dict [read_text design.json]] files} rtl]} {
     stop "design.json gives no RTL files: $rtl"
 }
 set sources [concat $rtl tb/fakeram_256x128.sv scripts/fourstate/fourstate_watch.sv \
                  scripts/fourstate/fourstate_tb.sv]
-foreach file $sources {
-    if {![file readable $file]} { stop "$file is missing" }
-}
+need_files $sources
 
 # The clock gate is the kit's own model. Only an RVT view is shipped, so
 # run-time copies carry the LVT and SLVT names of the same cells.
-set flow_home [expr {[info exists env(FLOW_HOME)] ? $env(FLOW_HOME) : "/opt/orfs/flow"}]
+set flow_home [setting FLOW_HOME /opt/orfs/flow]
 set kit_models [glob -nocomplain $flow_home/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_*.v]
 if {[llength $kit_models] != 1} { stop "expected one SEQ RVT model in the kit, found '$kit_models'" }
 set kit_model [lindex $kit_models 0]
 set libraries [list -l $kit_model]
 foreach vt {L SL} {
     set copy $work/asap7_seq_$vt.v
-    set channel [open $copy w]
-    puts -nonewline $channel [regsub -all {_ASAP7_75t_R\M} [read_text $kit_model] _ASAP7_75t_$vt]
-    close $channel
+    write_text $copy [regsub -all {_ASAP7_75t_R\M} [read_text $kit_model] _ASAP7_75t_$vt]
     lappend libraries -l $copy
 }
 
@@ -78,7 +56,7 @@ set harmless {
 set image $work/fourstate.vvp
 set log $work/compile.log
 file delete $image
-set code [catch {exec iverilog -g2012 -o $image -s fourstate_tb {*}$sources {*}$libraries >& $log}]
+lassign [run_logged [list iverilog -g2012 -o $image -s fourstate_tb {*}$sources {*}$libraries] $log] code
 set skipped 0
 foreach line [split [read_text $log] \n] {
     if {$line eq ""} continue
@@ -103,11 +81,9 @@ proc judge {name plusargs} {
     global work image control_outputs other_outputs
     set log $work/$name.log
     set start [clock milliseconds]
-    set code [catch {exec timeout 120 vvp -n $image {*}$plusargs >& $log} message]
+    lassign [run_logged [list timeout 120 vvp -n $image {*}$plusargs] $log] code message
     set seconds [expr {([clock milliseconds] - $start) / 1000.0}]
-    if {$code && [lindex $::errorCode 0] eq "CHILDSTATUS" && [lindex $::errorCode 2] == 124} {
-        return [list 0 [list "FAIL fourstate: vvp timed out after 120 s, log in $log"]]
-    }
+    if {$code == 124} { return [list 0 [list "FAIL fourstate: vvp timed out after 120 s, log in $log"]] }
     if {$code} { return [list 0 [list "FAIL fourstate: vvp failed ($message), log in $log"]] }
 
     set lines {}
@@ -201,8 +177,7 @@ if {$argv eq ""} {
     exit [expr {!$passed}]
 }
 
-set cases [lsort [glob -nocomplain tests/cases/fourstate_*.args]]
-if {![llength $cases]} { stop "no bad inputs in tests/cases" }
+set cases [bad_cases fourstate_*.args]
 set failed 0
 foreach case $cases {
     set name [file rootname [file tail $case]]
@@ -221,14 +196,6 @@ foreach case $cases {
     if {$expected eq ""} { stop "$case gives no expected failure" }
 
     lassign [judge $name $plusargs] passed lines
-    set text [join $lines \n]
-    if {!$passed && [string first $expected $text] >= 0} {
-        puts "PASS $name: the check failed with '$expected'"
-        foreach line [lsearch -all -inline -glob $lines "FAIL *"] { puts "  $line" }
-    } else {
-        puts $text
-        puts "FAIL $name: the check [expr {$passed ? "passed" : "failed without '$expected'"}]"
-        incr failed
-    }
+    if {![refused_by_verdicts $name $expected $passed $lines]} { incr failed }
 }
 exit [expr {$failed > 0}]

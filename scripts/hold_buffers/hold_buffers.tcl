@@ -5,10 +5,10 @@
 # tclsh scripts/hold_buffers/hold_buffers.tcl [STAGE [FOLDER]]   the table, of 8_final in build/flow unless given
 # tclsh scripts/hold_buffers/hold_buffers.tcl -bad               each bad input must fail the count
 
-set root [file normalize [file join [file dirname [info script]] .. ..]]
-cd $root
-set out_dir    [expr {[info exists env(OUT_DIR)] ? $env(OUT_DIR) : "build/flow"}]
-set report_dir [expr {[info exists env(HOLD_BUFFERS_DIR)] ? $env(HOLD_BUFFERS_DIR) : "build/reports"}]
+source [file join [file dirname [info script]] .. lib common.tcl]
+cd $project_root
+set out_dir    [setting OUT_DIR build/flow]
+set report_dir [setting HOLD_BUFFERS_DIR build/reports]
 set script_start [clock seconds]
 
 # ------------------------------------------------------------------
@@ -36,29 +36,15 @@ set kind_titles {
 set session_timeout 600
 set session_script  scripts/hold_buffers/hold_buffers_cone.tcl
 
-proc stop {message} {
-    foreach line [split $message \n] { puts "FAIL: $line" }
-    exit 1
-}
-
-proc read_text {file} {
-    set channel [open $file r]
-    set text [read $channel]
-    close $channel
-    return $text
-}
-
-foreach tool {openroad timeout} {
-    if {[auto_execok $tool] eq ""} { stop "$tool is not on the PATH" }
-}
-if {![file readable $session_script]} { stop "$session_script is missing" }
+need_tools {openroad timeout}
+need_files [list $session_script]
 
 # ------------------------------------------------------------------
 # Flow total
 # ------------------------------------------------------------------
 
 proc flow_total {file} {
-    if {![file readable $file]} { error "$file is missing" }
+    need_files [list $file] error
     set found [regexp -all -inline -line {^hold_buffers\s+.*$} [read_text $file]]
     if {![llength $found]} { error "$file has no hold_buffers line" }
     if {[llength $found] > 1 || ![regexp {^hold_buffers\s+(\d+)\s*$} [lindex $found 0] -> total]} {
@@ -73,10 +59,8 @@ proc flow_total {file} {
 
 proc parse_result {file} {
     global kind_titles
-    if {![file readable $file]} { error "$file is missing" }
     set parsed {}
-    foreach line [split [read_text $file] \n] {
-        if {$line eq ""} continue
+    foreach line [result_lines $file] {
         if {[regexp {^(total|single|several|chained) (\d+)$} $line -> key value]} {
             dict set parsed $key $value
         } elseif {[regexp {^kind (\w+) (\d+) (\d+)$} $line -> kind reach only] && [dict exists $kind_titles $kind]} {
@@ -112,11 +96,9 @@ proc run_count {stage work {changes {}}} {
     set cells $out_dir/reports/[dict get $cell_reports $stage]
     if {[dict exists $changes database]} { set database [dict get $changes database] }
     if {[dict exists $changes cells]} { set cells $out_dir/reports/[dict get $changes cells]_cells.txt }
-    if {![file readable $database]} { error "$database is missing" }
+    need_files [list $database] error
     set flow_total [flow_total $cells]
-    if {[file tail $cells] eq "${stage}_cells.txt" && [file mtime $cells] < [file mtime $database]} {
-        error "$cells is older than $database"
-    }
+    if {[file tail $cells] eq "${stage}_cells.txt"} { need_newer $cells $database error }
 
     file mkdir $work
     set result $work/$stage.result
@@ -129,24 +111,15 @@ proc run_count {stage work {changes {}}} {
     set command [list env HOLD_BUFFERS_DB=$database HOLD_BUFFERS_RESULT=$result \
         HOLD_BUFFERS_CHANGES=$session_changes timeout $session_timeout openroad -no_init -exit $session_script]
     set start [clock seconds]
-    set code 0
-    if {[catch {exec {*}$command > $log 2>@1}]} {
-        set code [expr {[lindex $::errorCode 0] eq "CHILDSTATUS" ? [lindex $::errorCode 2] : -1}]
-    }
+    lassign [run_logged $command $log] code
     set seconds [expr {[clock seconds] - $start}]
     if {$code == 124} { error "the session timed out after $session_timeout s, log in $log" }
     if {$code != 0} {
-        set text [read_text $log]
-        set found [regexp -all -inline -line {^FAIL: .*$} $text]
-        if {![llength $found]} { set found [regexp -all -inline -line {^(?:\[ERROR .*|Error: .*)$} $text] }
+        set found [log_faults $log]
         lappend found "the session ended with exit code $code, log in $log"
-        error [join [lmap line $found {regsub {^FAIL: } $line {}}] \n]
+        error [join $found \n]
     }
-    if {[dict exists $changes result]} {
-        set channel [open $result a]
-        puts $channel [join [dict get $changes result] \n]
-        close $channel
-    }
+    if {[dict exists $changes result]} { append_lines $result [dict get $changes result] }
     set parsed [parse_result $result]
 
     # totals
@@ -222,9 +195,7 @@ if {$argv ne "-bad"} {
     if {[catch {run_count $stage $report_dir/hold_buffers} count]} { stop $count }
     set lines [count_table $stage $count]
     set file $report_dir/hold_buffers_$stage.txt
-    set channel [open $file w]
-    puts $channel [join $lines \n]
-    close $channel
+    write_text $file "[join $lines \n]\n"
     puts [join $lines \n]
     puts "Table in $file"
     if {[info exists env(HOLD_BUFFERS_MAX)]} {
@@ -241,52 +212,30 @@ if {$argv ne "-bad"} {
 # (a new name for the first hold buffer), open (1 cuts the first hold
 # buffer's output from its loads), result (a line added to the result)
 # and max (a hold buffer target the count must meet).
-set cases [lsort [glob -nocomplain tests/cases/hold_buffers_*.txt]]
-if {![llength $cases]} {
-    puts "FAIL: no bad inputs in tests/cases"
-    exit 1
-}
+set cases [bad_cases hold_buffers_*.txt]
 set failed 0
 foreach case $cases {
     set name [file rootname [file tail $case]]
-    set expected ""
     set stage 6_cts
     set changes {}
-    foreach line [split [read_text $case] \n] {
-        if {[regexp {^# expect (.+)$} $line -> expected] || [regexp {^\s*(#.*)?$} $line]} continue
+    lassign [case_lines $case] expected lines
+    foreach line $lines {
         if {[regexp {^stage\s+(\S+)$} $line -> stage]} continue
         if {[regexp {^(database|cells|rename|open|max)\s+(\S+)$} $line -> key value]} {
             dict set changes $key $value
         } elseif {[regexp {^result\s+(.+)$} $line -> value]} {
             dict lappend changes result [string trim $value]
         } else {
-            puts "FAIL: unparsed line '$line' in $case"
-            exit 1
+            stop "unparsed line '$line' in $case"
         }
     }
-    if {$expected eq ""} {
-        puts "FAIL: $case gives no expected failure"
-        exit 1
-    }
+    if {$expected eq ""} { stop "$case gives no expected failure" }
 
-    if {[catch {
+    set caught [catch {
         set count [run_count $stage $report_dir/hold_buffers/bad/$name $changes]
         if {[dict exists $changes max]} { check_target $count [dict get $changes max] }
-    } message]} {
-        set lines [lmap line [split $message \n] {string cat "FAIL: $line"}]
-        set named [expr {[string first $expected $message] >= 0}]
-    } else {
-        set lines [list "the count passed"]
-        set named 0
-    }
-    if {$named} {
-        puts "$name: the count failed with '$expected'"
-        foreach line [lrange $lines 0 2] { puts "  $line" }
-    } else {
-        puts [join $lines \n]
-        puts "WRONG $name: the count did not fail with '$expected'"
-        incr failed
-    }
+    } message]
+    if {![refused_by_error $name $expected $caught $message count "" "WRONG "]} { incr failed }
 }
 puts [format "%d of %d bad inputs refused as expected, %d s" [expr {[llength $cases] - $failed}] \
     [llength $cases] [expr {[clock seconds] - $script_start}]]

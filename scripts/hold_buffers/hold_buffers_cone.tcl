@@ -2,9 +2,11 @@
 # hold_buffers_cone.tcl   Endpoint kinds reached by each hold buffer
 # ------------------------------------------------------------------
 
+source [file join [file dirname [info script]] .. lib common.tcl]
+
 set database $::env(HOLD_BUFFERS_DB)
 set result   $::env(HOLD_BUFFERS_RESULT)
-set changes  [expr {[info exists ::env(HOLD_BUFFERS_CHANGES)] ? $::env(HOLD_BUFFERS_CHANGES) : ""}]
+set changes  [setting HOLD_BUFFERS_CHANGES ""]
 
 # ------------------------------------------------------------------
 # Cells
@@ -19,11 +21,6 @@ set register_masters {SDF* DFF* DHL* DLL* ICG*}
 set sram_masters     {fakeram_256x128}
 set kinds            {scan_input register_data register_other sram output_port logic}
 
-proc stop {message} {
-    foreach line [split $message \n] { puts "FAIL: $line" }
-    exit 1
-}
-
 proc matches {name patterns} {
     foreach pattern $patterns {
         if {[string match $pattern $name]} { return 1 }
@@ -31,7 +28,7 @@ proc matches {name patterns} {
     return 0
 }
 
-if {![file readable $database]} { stop "$database is missing" }
+need_files [list $database]
 read_db $database
 set block [ord::get_db_block]
 
@@ -171,11 +168,7 @@ foreach name $names {
     }
     if {[llength $found] == 1} { incr single } else { incr several }
 }
-if {[llength $faults]} {
-    foreach fault [lrange $faults 0 19] { puts "FAIL: $fault" }
-    if {[llength $faults] > 20} { puts "FAIL: [expr {[llength $faults] - 20}] more faults" }
-    exit 1
-}
+stop_faults $faults
 
 # ------------------------------------------------------------------
 # Result

@@ -5,11 +5,11 @@
 # tclsh scripts/hold_shift/hold_shift.tcl GRT ROUTE        the table, e.g. build/flow/7_1_grt build/flow/7_route
 # tclsh scripts/hold_shift/hold_shift.tcl -bad GRT ROUTE   each bad input must fail
 
-set root [file normalize [file join [file dirname [info script]] .. ..]]
-cd $root
-set tech_dir  [expr {[info exists env(TECH_DIR)] ? $env(TECH_DIR) : "build/tech"}]
-set flow_home [expr {[info exists env(FLOW_HOME)] ? $env(FLOW_HOME) : "/opt/orfs/flow"}]
-set work_dir  [expr {[info exists env(HOLD_SHIFT_DIR)] ? $env(HOLD_SHIFT_DIR) : "build/reports/hold_shift"}]
+source [file join [file dirname [info script]] .. lib common.tcl]
+cd $project_root
+set tech_dir  [setting TECH_DIR build/tech]
+set flow_home [setting FLOW_HOME /opt/orfs/flow]
+set work_dir  [setting HOLD_SHIFT_DIR build/reports/hold_shift]
 set script_start [clock seconds]
 
 # ------------------------------------------------------------------
@@ -52,55 +52,8 @@ set class_table {
     port_output      "  to outputs"             all     output                   register
 }
 
-proc stop {message} {
-    foreach line [split $message \n] { puts "FAIL: $line" }
-    exit 1
-}
-
-proc read_text {file} {
-    set channel [open $file r]
-    set text [read $channel]
-    close $channel
-    return $text
-}
-
-proc write_text {file text} {
-    set channel [open $file w]
-    puts -nonewline $channel $text
-    close $channel
-}
-
-foreach tool {openroad timeout sh} {
-    if {[auto_execok $tool] eq ""} { stop "$tool is not on the PATH" }
-}
-if {![file readable $corner_script]} { stop "$corner_script is missing" }
-
-# ------------------------------------------------------------------
-# Sessions
-# ------------------------------------------------------------------
-
-# run commands side by side, each with its own log; returns the exit codes
-proc run_parallel {jobs limit} {
-    set codes {}
-    set running {}
-    set pending $jobs
-    while {[llength $pending] || [dict size $running]} {
-        while {[llength $pending] && [dict size $running] < $limit} {
-            set pending [lassign $pending name log command]
-            dict set running $name [open "|sh -c [list "exec $command > $log 2>&1"]" r]
-        }
-        set name [lindex [dict keys $running] 0]
-        set channel [dict get $running $name]
-        read $channel
-        set code 0
-        if {[catch {close $channel}]} {
-            set code [expr {[lindex $::errorCode 0] eq "CHILDSTATUS" ? [lindex $::errorCode 2] : -1}]
-        }
-        dict set codes $name $code
-        dict unset running $name
-    }
-    return $codes
-}
+need_tools {openroad timeout sh}
+need_files [list $corner_script]
 
 # ------------------------------------------------------------------
 # Inputs
@@ -155,24 +108,15 @@ proc check_inputs {grt route changes} {
     set run_corners [expr {[dict exists $changes corners] ? [dict get $changes corners] : $corners}]
     set run_modes [expr {[dict exists $changes modes] ? [dict get $changes modes] : [dict keys $mode_table]}]
 
-    foreach file [list $grt.odb $route.odb $spef $tech_dir/set_rc.tcl $tech_dir/lib/fakeram_256x128.lib] {
-        if {![file readable $file]} { error "$file is missing" }
-    }
-    if {[file mtime $spef] < [file mtime $route.odb]} { error "$spef is older than $route.odb" }
-    if {[file mtime $route.odb] < [file mtime $grt.odb]} { error "$route.odb is older than $grt.odb" }
+    need_files [list $grt.odb $route.odb $spef $tech_dir/set_rc.tcl $tech_dir/lib/fakeram_256x128.lib] error
+    need_newer $spef $route.odb error
+    need_newer $route.odb $grt.odb error
     set named [spef_design $spef]
     if {$named ne $design} { error "$spef is of design $named, not $design" }
-    foreach corner $run_corners {
-        if {$corner ni $corners} { error "corner $corner is not one of [join $corners {, }]" }
-        set libraries [glob -nocomplain $tech_dir/lib/asap7sc7p5t_*_${corner}_nldm_*.lib]
-        if {[llength $libraries] != 15} {
-            error "[llength $libraries] Liberty files of corner $corner in $tech_dir/lib, 15 expected"
-        }
-    }
+    need_liberty $run_corners $corners $tech_dir error
     foreach mode $run_modes {
         if {![dict exists $mode_table $mode]} { error "mode $mode is not one of [join [dict keys $mode_table] {, }]" }
-        set sdc [lindex [dict get $mode_table $mode] 0]
-        if {![file readable $sdc]} { error "$sdc is missing" }
+        need_files [list [lindex [dict get $mode_table $mode] 0]] error
     }
     return [list $spef $run_corners $run_modes]
 }
@@ -183,10 +127,8 @@ proc check_inputs {grt route changes} {
 
 # query, end kind, start kind, slack, clock leaf, endpoint, startpoint
 proc parse_result {file} {
-    if {![file readable $file]} { error "$file is missing" }
     set parsed {all {} inputs {}}
-    foreach line [split [read_text $file] \n] {
-        if {$line eq ""} continue
+    foreach line [result_lines $file] {
         set fields [split $line \t]
         lassign $fields query end_kind start_kind slack leaf endpoint startpoint
         if {[llength $fields] != 7 || $query ni {all inputs} \
@@ -322,15 +264,11 @@ proc run_report {grt route work {changes {}}} {
         if {$code == 124} {
             lappend failures "$name timed out after $session_timeout s, log in $log"
         } elseif {$code != 0} {
-            set text [read_text $log]
-            set found [regexp -all -inline -line {^FAIL: .*$} $text]
-            if {![llength $found]} { set found [regexp -all -inline -line {^(?:\[ERROR .*|Error: .*)$} $text] }
+            set found [log_faults $log]
             lappend found "the session ended with exit code $code, log in $log"
-            foreach line $found { lappend failures "$name: [regsub {^FAIL: } $line {}]" }
+            foreach line $found { lappend failures "$name: $line" }
         } elseif {[dict exists $changes result]} {
-            set channel [open $work/$name.result a]
-            puts $channel [join [dict get $changes result] \n]
-            close $channel
+            append_lines $work/$name.result [dict get $changes result]
         }
     }
     if {[llength $failures]} { error [join $failures \n] }
@@ -419,20 +357,15 @@ if {!$bad} {
 # grt and route (a stage name alone is taken from the given stage's
 # folder), spef, foreign (a SPEF written for the design named), corners,
 # modes and result (a line added to each result file, \t for a tab).
-set cases [lsort [glob -nocomplain tests/cases/hold_shift_*.txt]]
-if {![llength $cases]} {
-    puts "FAIL: no bad inputs in tests/cases"
-    exit 1
-}
+set cases [bad_cases hold_shift_*.txt]
 set failed 0
 foreach case $cases {
     set name [file rootname [file tail $case]]
-    set expected ""
     set case_stages [dict create grt $grt route $route]
     set changes {corners FF modes func}
     set work $work_dir/bad/$name
-    foreach line [split [read_text $case] \n] {
-        if {[regexp {^# expect (.+)$} $line -> expected] || [regexp {^\s*(#.*)?$} $line]} continue
+    lassign [case_lines $case] expected lines
+    foreach line $lines {
         if {[regexp {^(grt|route)\s+(\S+)$} $line -> key value]} {
             if {[string first / $value] < 0} { set value [file join [file dirname [set $key]] $value] }
             dict set case_stages $key $value
@@ -444,14 +377,10 @@ foreach case $cases {
         } elseif {[regexp {^result\s+(.+)$} $line -> value]} {
             dict lappend changes result [string map {\\t \t} [string trim $value]]
         } else {
-            puts "FAIL: unparsed line '$line' in $case"
-            exit 1
+            stop "unparsed line '$line' in $case"
         }
     }
-    if {$expected eq ""} {
-        puts "FAIL: $case gives no expected failure"
-        exit 1
-    }
+    if {$expected eq ""} { stop "$case gives no expected failure" }
     if {[catch {run_report [dict get $case_stages grt] [dict get $case_stages route] $work $changes} message]} {
         set named [expr {[string first $expected $message] >= 0}]
     } else {

@@ -3,6 +3,7 @@
 # ------------------------------------------------------------------
 
 source flow/common.tcl
+source [file join [file dirname [info script]] .. lib common.tcl]
 
 set corner   $::env(HOLD_SHIFT_CORNER)
 set database $::env(HOLD_SHIFT_DB)
@@ -135,8 +136,5 @@ foreach query {all inputs} {
     puts "hold shift: $query [llength $path_ends] endpoints in [expr {[clock seconds] - $start}] s"
 }
 
-set channel [open $result.tmp w]
-puts $channel [join $lines \n]
-close $channel
-file rename -force $result.tmp $result
+write_result $result $lines
 puts "hold shift: $corner written to $result"

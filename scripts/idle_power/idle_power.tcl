@@ -5,31 +5,14 @@
 # tclsh scripts/idle_power/idle_power.tcl          the check
 # tclsh scripts/idle_power/idle_power.tcl -bad     each bad input must fail
 
-set root [file normalize [file join [file dirname [info script]] .. ..]]
-cd $root
+source [file join [file dirname [info script]] .. lib common.tcl]
+cd $project_root
+set check_name idle_power
 set work build/checks/idle_power
 file mkdir $work
-set out_dir   [expr {[info exists env(OUT_DIR)] ? $env(OUT_DIR) : "build/flow"}]
-set tech_dir  [expr {[info exists env(TECH_DIR)] ? $env(TECH_DIR) : "build/tech"}]
+set out_dir   [setting OUT_DIR build/flow]
+set tech_dir  [setting TECH_DIR build/tech]
 set script_start [clock seconds]
-
-proc stop {message} {
-    puts "FAIL idle_power: $message"
-    exit 1
-}
-
-proc read_text {file} {
-    set channel [open $file r]
-    set text [read $channel]
-    close $channel
-    return $text
-}
-
-proc write_text {file text} {
-    set channel [open $file w]
-    puts -nonewline $channel $text
-    close $channel
-}
 
 # keeps the date of an unchanged file, which the compile stamp holds
 proc write_changed {file text} {
@@ -60,9 +43,7 @@ set measurements {
 # Tools and inputs
 # ------------------------------------------------------------------
 
-foreach tool {verilator sta timeout make sh} {
-    if {[auto_execok $tool] eq ""} { stop "$tool is not on the PATH" }
-}
+need_tools {verilator sta timeout make sh}
 if {[catch {package require json}]} { stop "the Tcl json package is missing" }
 
 set netlist $out_dir/8_final.v
@@ -70,10 +51,8 @@ set spef    $out_dir/8_final.spef
 set sdc     constraints/lpm_func.sdc
 set harness scripts/idle_power/idle_power_top.sv
 set sta_script scripts/idle_power/idle_power_sta.tcl
-foreach file [list $netlist $spef $sdc $harness $sta_script] {
-    if {![file readable $file]} { stop "$file is missing" }
-}
-if {[file mtime $spef] < [file mtime $netlist]} { stop "$spef is older than $netlist" }
+need_files [list $netlist $spef $sdc $harness $sta_script]
+need_newer $spef $netlist
 
 if {[catch {dict get [json::json2dict [read_text design.json]] bench} bench]} {
     stop "design.json gives no testbench: $bench"
@@ -83,9 +62,7 @@ foreach key {top files timescale} {
 }
 if {[dict get $bench top] ne "lpm_tb"} { stop "the bench top is [dict get $bench top], $harness wraps lpm_tb" }
 set bench_files [dict get $bench files]
-foreach file $bench_files {
-    if {![file readable $file]} { stop "$file is missing" }
-}
+need_files $bench_files
 
 # ------------------------------------------------------------------
 # Netlist
@@ -94,12 +71,7 @@ foreach file $bench_files {
 # Fill and tap cells have no pins, so they are left out of simulation
 # and analysis alike. Every other cell must keep its connections.
 set netlist_copy $work/lpm_final.v
-set kept {}
-foreach line [split [read_text $netlist] \n] {
-    if {![regexp {^\s*(FILLER|TAPCELL|DECAP)\w*_ASAP7_75t_(L|R|SL)\s+\S+\s*\(\);\s*$} $line]} { lappend kept $line }
-}
-write_changed $netlist_copy [join $kept \n]
-unset kept
+write_changed $netlist_copy [strip_fill [read_text $netlist]]
 
 set text [read_text $netlist_copy]
 set cell_types {}
@@ -247,7 +219,7 @@ write_changed $model_file "`timescale 1ns/1ps\n\n[join $models \n]"
 # classes. With two states the SRAM model drives random read data
 # whenever ce_in is low, so the capture flops' D pins toggle in idle.
 set main_file scripts/idle_power/idle_power_main.cpp
-if {![file readable $main_file]} { stop "$main_file is missing" }
+need_files [list $main_file]
 set sources [concat $model_file $netlist_copy $bench_files $harness]
 set image_dir $work/obj
 set image $image_dir/Vidle_power_top
@@ -258,10 +230,10 @@ foreach file [concat $sources $main_file] { append inputs_sum "[file mtime $file
 if {![file exists $image] || ![file exists $stamp] || [read_text $stamp] ne $inputs_sum} {
     file delete -force $image_dir $stamp
     set start [clock seconds]
-    set code [catch {exec timeout 3600 verilator --cc --exe --build --timing --trace --trace-underscore \
-                         --timescale [dict get $bench timescale] -j 3 -Wno-fatal -Wno-lint -Wno-style \
-                         --top-module idle_power_top -Mdir $image_dir {*}$sources [file normalize $main_file] \
-                         >& $log}]
+    lassign [run_logged [list timeout 3600 verilator --cc --exe --build --timing --trace --trace-underscore \
+                              --timescale [dict get $bench timescale] -j 3 -Wno-fatal -Wno-lint -Wno-style \
+                              --top-module idle_power_top -Mdir $image_dir {*}$sources [file normalize $main_file]] \
+                        $log] code
     if {$code || ![file executable $image]} { stop "verilator failed, log in $log" }
     write_text $stamp $inputs_sum
     puts "NOTE compiled in [expr {[clock seconds] - $start}] s"
@@ -270,29 +242,6 @@ if {![file exists $image] || ![file exists $stamp] || [read_text $stamp] ne $inp
 # ------------------------------------------------------------------
 # Simulate
 # ------------------------------------------------------------------
-
-# run commands side by side, each with its own log; returns the exit codes
-proc run_parallel {jobs limit} {
-    set codes {}
-    set running {}
-    set pending $jobs
-    while {[llength $pending] || [dict size $running]} {
-        while {[llength $pending] && [dict size $running] < $limit} {
-            set pending [lassign $pending name log command]
-            dict set running $name [open "|sh -c [list "exec $command > $log 2>&1"]" r]
-        }
-        set name [lindex [dict keys $running] 0]
-        set channel [dict get $running $name]
-        read $channel
-        set code 0
-        if {[catch {close $channel}]} {
-            set code [expr {[lindex $::errorCode 0] eq "CHILDSTATUS" ? [lindex $::errorCode 2] : -1}]
-        }
-        dict set codes $name $code
-        dict unset running $name
-    }
-    return $codes
-}
 
 # Full runs give the testbench verdict and the window figures, and
 # traced runs stop at the end of their window. Both are kept for the
@@ -612,15 +561,13 @@ if {$argv eq ""} {
 
 # Each case holds '# expect TEXT' and lines of 'key value', where a key
 # is 'scope' or a measurement and one of test, start or end.
-set cases [lsort [glob -nocomplain tests/cases/idle_power_*.txt]]
-if {![llength $cases]} { stop "no bad inputs in tests/cases" }
+set cases [bad_cases idle_power_*.txt]
 set failed 0
 foreach case $cases {
     set name [file rootname [file tail $case]]
-    set expected ""
     set overrides {}
-    foreach line [split [read_text $case] \n] {
-        if {[regexp {^# expect (.+)$} $line -> expected] || [regexp {^\s*(#.*)?$} $line]} continue
+    lassign [case_lines $case] expected lines
+    foreach line $lines {
         if {[regexp {^scope\s+(\S+)$} $line -> value]} {
             dict set overrides scope $value
         } elseif {[regexp {^(sustained|idle)\s+(test|start|end)\s+(\S+)$} $line -> measurement key value]} {
@@ -637,15 +584,7 @@ foreach case $cases {
     } else {
         lassign $result passed lines
     }
-    set text [join $lines \n]
-    write_text $work/$name.txt "$text\n"
-    if {!$passed && [string first $expected $text] >= 0} {
-        puts "PASS $name: the check failed with '$expected'"
-        foreach line [lsearch -all -inline -glob $lines "FAIL *"] { puts "  $line" }
-    } else {
-        puts $text
-        puts "FAIL $name: the check [expr {$passed ? "passed" : "failed without '$expected'"}]"
-        incr failed
-    }
+    write_text $work/$name.txt "[join $lines \n]\n"
+    if {![refused_by_verdicts $name $expected $passed $lines]} { incr failed }
 }
 exit [expr {$failed > 0}]

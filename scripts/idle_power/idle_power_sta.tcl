@@ -2,6 +2,8 @@
 # idle_power_sta.tcl   Power of one activity window at one corner
 # ------------------------------------------------------------------
 
+source [file join [file dirname [info script]] .. lib common.tcl]
+
 set corner  $env(IDLE_POWER_CORNER)
 set tech_dir $env(IDLE_POWER_TECH_DIR)
 set netlist $env(IDLE_POWER_NETLIST)
@@ -35,9 +37,7 @@ read_sdc constraints/lpm_func.sdc
 # parasitic coverage, judged by the calling script
 set parasitics_file [file rootname $result].parasitics
 report_parasitic_annotation > $parasitics_file
-set channel [open $parasitics_file r]
-set text [read $channel]
-close $channel
+set text [read_text $parasitics_file]
 if {![regexp -line {^Found (\d+) unannotated drivers\.$} $text -> unannotated_drivers] ||
     ![regexp -line {^Found (\d+) partially unannotated drivers\.$} $text -> partial_drivers]} {
     error "unparsed parasitic annotation report $parasitics_file"
@@ -59,13 +59,11 @@ read_vcd -scope $scope $vcd
 set annotation_file [file rootname $result].annotation
 report_activity_annotation > $annotation_file
 set origins {}
-set channel [open $annotation_file r]
-foreach line [split [read $channel] \n] {
+foreach line [split [read_text $annotation_file] \n] {
     if {$line eq ""} continue
     if {![regexp {^\s*(\w+)\s+(\d+)\s*$} $line -> origin count]} { error "unparsed annotation line '$line'" }
     dict set origins $origin $count
 }
-close $channel
 set pin_count 0
 foreach count [dict values $origins] { incr pin_count $count }
 set annotated [expr {[dict exists $origins vcd] ? [dict get $origins vcd] : 0}]

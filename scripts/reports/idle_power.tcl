@@ -5,34 +5,16 @@
 # tclsh scripts/reports/idle_power.tcl        the summary, in REPORTS_DIR (build/reports)
 # tclsh scripts/reports/idle_power.tcl -bad   each bad input must fail
 
-set root [file normalize [file join [file dirname [info script]] .. ..]]
-cd $root
-set out_dir     [expr {[info exists env(OUT_DIR)] ? $env(OUT_DIR) : "build/flow"}]
-set reports_dir [expr {[info exists env(REPORTS_DIR)] ? $env(REPORTS_DIR) : "build/reports"}]
+source [file join [file dirname [info script]] .. lib common.tcl]
+cd $project_root
+set out_dir     [setting OUT_DIR build/flow]
+set reports_dir [setting REPORTS_DIR build/reports]
 set script_start [clock seconds]
 
 set summary  build/checks/idle_power/idle_power.txt
 set check    scripts/idle_power/idle_power.tcl
 set corners  {SS FF}
 set timeout  7200
-
-proc stop {message} {
-    puts "FAIL: $message"
-    exit 1
-}
-
-proc read_text {file} {
-    set channel [open $file r]
-    set text [read $channel]
-    close $channel
-    return $text
-}
-
-proc write_text {file text} {
-    set channel [open $file w]
-    puts -nonewline $channel $text
-    close $channel
-}
 
 if {$argv ni {{} -bad}} { stop "unknown arguments '$argv'" }
 
@@ -72,7 +54,7 @@ proc summary_inputs {} {
     global out_dir
     package require json
     set files [list $out_dir/8_final.v $out_dir/8_final.spef constraints/lpm_func.sdc design.json]
-    lappend files {*}[glob -nocomplain scripts/idle_power/*]
+    lappend files {*}[glob -nocomplain scripts/idle_power/*] scripts/lib/common.tcl
     set design [json::json2dict [read_text design.json]]
     if {[dict exists $design bench files]} { lappend files {*}[dict get $design bench files] }
     return $files
@@ -101,11 +83,11 @@ if {$argv eq ""} {
         set source "reused from $summary of [clock format [file mtime $summary] -format {%Y-%m-%d %H:%M}]"
     } else {
         puts "idle power: $reason, so make idle-power runs now"
-        if {[auto_execok timeout] eq ""} { stop "timeout is not on the PATH" }
+        need_tools timeout
         file mkdir $reports_dir/logs
         set log $reports_dir/logs/idle_power.log
         set start [clock seconds]
-        set code [catch {exec env OUT_DIR=$out_dir timeout $timeout tclsh $check >& $log}]
+        run_logged [list env OUT_DIR=$out_dir timeout $timeout tclsh $check] $log
         set seconds [expr {[clock seconds] - $start}]
         # the check exits 1 on a corner over its limit, with the summary written
         if {[set reason [stale_reason]] ne ""} {
@@ -130,8 +112,7 @@ if {$argv eq ""} {
 
 # Each case is a summary as make idle-power writes it, with '# expect TEXT'
 # lines ahead of it.
-set cases [lsort [glob -nocomplain tests/cases/reports_idle_*.txt]]
-if {![llength $cases]} { stop "no bad inputs in tests/cases" }
+set cases [bad_cases reports_idle_*.txt]
 set failed 0
 foreach case $cases {
     set name [file rootname [file tail $case]]

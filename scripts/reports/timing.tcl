@@ -5,12 +5,12 @@
 # tclsh scripts/reports/timing.tcl        the reports, in REPORTS_DIR (build/reports)
 # tclsh scripts/reports/timing.tcl -bad   each bad input must fail
 
-set root [file normalize [file join [file dirname [info script]] .. ..]]
-cd $root
-set out_dir     [expr {[info exists env(OUT_DIR)] ? $env(OUT_DIR) : "build/flow"}]
-set tech_dir    [expr {[info exists env(TECH_DIR)] ? $env(TECH_DIR) : "build/tech"}]
-set flow_home   [expr {[info exists env(FLOW_HOME)] ? $env(FLOW_HOME) : "/opt/orfs/flow"}]
-set reports_dir [expr {[info exists env(REPORTS_DIR)] ? $env(REPORTS_DIR) : "build/reports"}]
+source [file join [file dirname [info script]] .. lib common.tcl]
+cd $project_root
+set out_dir     [setting OUT_DIR build/flow]
+set tech_dir    [setting TECH_DIR build/tech]
+set flow_home   [setting FLOW_HOME /opt/orfs/flow]
+set reports_dir [setting REPORTS_DIR build/reports]
 set script_start [clock seconds]
 
 # ------------------------------------------------------------------
@@ -25,28 +25,8 @@ set session_limit   3
 set session_timeout 3600
 set session_script  scripts/reports/timing_session.tcl
 
-proc stop {message} {
-    foreach line [split $message \n] { puts "FAIL: $line" }
-    exit 1
-}
-
-proc read_text {file} {
-    set channel [open $file r]
-    set text [read $channel]
-    close $channel
-    return $text
-}
-
-proc write_text {file text} {
-    set channel [open $file w]
-    puts -nonewline $channel $text
-    close $channel
-}
-
-foreach tool {openroad timeout sh} {
-    if {[auto_execok $tool] eq ""} { stop "$tool is not on the PATH" }
-}
-if {![file readable $session_script]} { stop "$session_script is missing" }
+need_tools {openroad timeout sh}
+need_files [list $session_script]
 
 # ------------------------------------------------------------------
 # Sessions
@@ -55,29 +35,6 @@ if {![file readable $session_script]} { stop "$session_script is missing" }
 # a command as sh reads it, every word quoted
 proc shell_command {words} {
     return [join [lmap word $words { string cat ' [string map {' '\\''} $word] ' }] " "]
-}
-
-# run commands side by side, each with its own log; returns the exit codes
-proc run_parallel {jobs limit} {
-    set codes {}
-    set running {}
-    set pending $jobs
-    while {[llength $pending] || [dict size $running]} {
-        while {[llength $pending] && [dict size $running] < $limit} {
-            set pending [lassign $pending name log command]
-            dict set running $name [open "|sh -c [list "exec $command > $log 2>&1"]" r]
-        }
-        set name [lindex [dict keys $running] 0]
-        set channel [dict get $running $name]
-        read $channel
-        set code 0
-        if {[catch {close $channel}]} {
-            set code [expr {[lindex $::errorCode 0] eq "CHILDSTATUS" ? [lindex $::errorCode 2] : -1}]
-        }
-        dict set codes $name $code
-        dict unset running $name
-    }
-    return $codes
 }
 
 # ------------------------------------------------------------------
@@ -96,22 +53,10 @@ set result_fields {
 
 proc parse_result {file sides} {
     global result_fields clocks port_groups
-    if {![file readable $file]} { error "$file is missing" }
     set parsed {}
-    foreach line [split [read_text $file] \n] {
-        if {$line eq ""} continue
-        if {[catch {llength $line} count] || ![dict exists $result_fields [lindex $line 0]]} {
-            error "unparsed line '$line' in $file"
-        }
-        lassign [dict get $result_fields [lindex $line 0]] fields numbers optional
-        if {$count != $fields || [lindex $line 1] ni {max min}} { error "unparsed line '$line' in $file" }
-        foreach index $numbers {
-            if {![string is double -strict [lindex $line $index]]} { error "unparsed line '$line' in $file" }
-        }
-        foreach {index word} $optional {
-            set value [lindex $line $index]
-            if {![string is double -strict $value] && $value ne $word} { error "unparsed line '$line' in $file" }
-        }
+    foreach line [result_lines $file] {
+        check_fields $line $result_fields $file
+        if {[lindex $line 1] ni {max min}} { error "unparsed line '$line' in $file" }
         set side [lindex $line 1]
         switch [lindex $line 0] {
             slack { dict set parsed slack $side [lrange $line 2 end] }
@@ -161,17 +106,9 @@ proc run_reports {work changes} {
     }
     if {[dict exists $changes sdc]} { set sdc [dict merge $sdc [dict get $changes sdc]] }
 
-    foreach file [concat $database $spef [dict values $sdc] $tech_dir/set_rc.tcl $tech_dir/lib/fakeram_256x128.lib] {
-        if {![file readable $file]} { error "$file is missing" }
-    }
-    if {[file mtime $spef] < [file mtime $database]} { error "$spef is older than $database" }
-    foreach corner $run_corners {
-        if {$corner ni $corners} { error "corner $corner is not one of [join $corners {, }]" }
-        set libraries [glob -nocomplain $tech_dir/lib/asap7sc7p5t_*_${corner}_nldm_*.lib]
-        if {[llength $libraries] != 15} {
-            error "[llength $libraries] Liberty files of corner $corner in $tech_dir/lib, 15 expected"
-        }
-    }
+    need_files [concat $database $spef [dict values $sdc] $tech_dir/set_rc.tcl $tech_dir/lib/fakeram_256x128.lib] error
+    need_newer $spef $database error
+    need_liberty $run_corners $corners $tech_dir error
 
     file mkdir $work/logs
     foreach file [glob -nocomplain $work/logs/timing_*.result $work/logs/timing_*.log] { file delete $file }
@@ -203,17 +140,13 @@ proc run_reports {work changes} {
                 continue
             }
             if {$code != 0} {
-                set text [read_text $log]
-                set found [regexp -all -inline -line {^FAIL: .*$} $text]
-                if {![llength $found]} { set found [regexp -all -inline -line {^(?:\[ERROR .*|Error: .*)$} $text] }
+                set found [log_faults $log]
                 lappend found "the $name session ended with exit code $code, log in $log"
-                foreach line $found { lappend failures "$name: [regsub {^FAIL: } $line {}]" }
+                foreach line $found { lappend failures "$name: $line" }
                 continue
             }
             if {[dict exists $changes result]} {
-                set channel [open $work/logs/timing_$name.result a]
-                puts $channel [join [dict get $changes result] \n]
-                close $channel
+                append_lines $work/logs/timing_$name.result [dict get $changes result]
             }
             set sides [expr {$corner eq "SS" ? {max min} : {min}}]
             if {[catch {parse_result $work/logs/timing_$name.result $sides} parsed]} {
@@ -337,15 +270,13 @@ if {$argv eq ""} {
 # Each case holds '# expect TEXT' and lines of 'key value': database,
 # spef, modes, corners, sdc (a mode and a file) and result (a line added
 # to the result files). A case runs func at FF unless it says otherwise.
-set cases [lsort [glob -nocomplain tests/cases/reports_timing_*.txt]]
-if {![llength $cases]} { stop "no bad inputs in tests/cases" }
+set cases [bad_cases reports_timing_*.txt]
 set failed 0
 foreach case $cases {
     set name [file rootname [file tail $case]]
-    set expected ""
     set changes {modes func corners FF}
-    foreach line [split [read_text $case] \n] {
-        if {[regexp {^# expect (.+)$} $line -> expected] || [regexp {^\s*(#.*)?$} $line]} continue
+    lassign [case_lines $case] expected lines
+    foreach line $lines {
         if {[regexp {^(database|spef|modes|corners)\s+(.+)$} $line -> key value]} {
             dict set changes $key [string trim $value]
         } elseif {[regexp {^sdc\s+(\w+)\s+(\S+)$} $line -> mode file]} {
@@ -360,22 +291,9 @@ foreach case $cases {
 
     set work $reports_dir/bad/$name
     set start [clock seconds]
-    if {[catch {run_reports $work $changes} message]} {
-        set lines {}
-        foreach line [split $message \n] { lappend lines "FAIL: $line" }
-        set named [expr {[string first $expected $message] >= 0}]
-    } else {
-        set lines [list "the report passed"]
-        set named 0
-    }
-    if {$named} {
-        puts "PASS $name: the report failed with '$expected' in [expr {[clock seconds] - $start}] s"
-        foreach line [lrange $lines 0 2] { puts "  $line" }
-    } else {
-        puts [join $lines \n]
-        puts "FAIL $name: the report did not fail with '$expected'"
-        incr failed
-    }
+    set caught [catch {run_reports $work $changes} message]
+    set note " in [expr {[clock seconds] - $start}] s"
+    if {![refused_by_error $name $expected $caught $message report "PASS " "FAIL " $note]} { incr failed }
 }
 puts [format "%d of %d bad inputs failed as expected, %d s" [expr {[llength $cases] - $failed}] \
     [llength $cases] [expr {[clock seconds] - $script_start}]]

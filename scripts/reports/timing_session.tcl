@@ -3,6 +3,7 @@
 # ------------------------------------------------------------------
 
 source flow/common.tcl
+source [file join [file dirname [info script]] .. lib common.tcl]
 
 set mode     $::env(TIMING_MODE)
 set corner   $::env(TIMING_CORNER)
@@ -82,9 +83,7 @@ foreach side $sides {
     # report_checks writes to a file here, since its report escapes a captured variable
     report_checks -path_delay $side -group_path_count 5 -endpoint_path_count 1 -format end -digits 1 \
         > $result.paths
-    set channel [open $result.paths r]
-    set paths($side) [read $channel]
-    close $channel
+    set paths($side) [read_text $result.paths]
     file delete $result.paths
 }
 
@@ -223,9 +222,7 @@ foreach side $sides {
     lappend lines {*}[split [string trimright $paths($side)] "\n"]
 }
 
-set channel [open $report w]
-puts $channel [join $lines "\n"]
-close $channel
+write_text $report "[join $lines \n]\n"
 
 set channel [open $result w]
 foreach item $results { puts $channel $item }

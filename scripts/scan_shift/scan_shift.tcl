@@ -5,30 +5,13 @@
 # tclsh scripts/scan_shift/scan_shift.tcl          the check
 # tclsh scripts/scan_shift/scan_shift.tcl -bad     each bad input must fail
 
-set root [file normalize [file join [file dirname [info script]] .. ..]]
-cd $root
+source [file join [file dirname [info script]] .. lib common.tcl]
+cd $project_root
+set check_name scan_shift
 set work build/checks/scan_shift
 file mkdir $work
-set out_dir   [expr {[info exists env(OUT_DIR)] ? $env(OUT_DIR) : "build/flow"}]
-set flow_home [expr {[info exists env(FLOW_HOME)] ? $env(FLOW_HOME) : "/opt/orfs/flow"}]
-
-proc stop {message} {
-    puts "FAIL scan_shift: $message"
-    exit 1
-}
-
-proc read_text {file} {
-    set channel [open $file r]
-    set text [read $channel]
-    close $channel
-    return $text
-}
-
-proc write_text {file text} {
-    set channel [open $file w]
-    puts -nonewline $channel $text
-    close $channel
-}
+set out_dir   [setting OUT_DIR build/flow]
+set flow_home [setting FLOW_HOME /opt/orfs/flow]
 
 if {$argv ni {{} -bad}} { stop "unknown arguments '$argv'" }
 
@@ -36,15 +19,8 @@ if {$argv ni {{} -bad}} { stop "unknown arguments '$argv'" }
 # Tools
 # ------------------------------------------------------------------
 
-foreach tool {iverilog vvp timeout openroad sed} {
-    if {[auto_execok $tool] eq ""} { stop "$tool is not on the PATH" }
-}
-
-# Icarus 12 leaves the kit's delayed timing-check nets undriven
-set version [lindex [split [exec iverilog -V 2>@1] \n] 0]
-if {![regexp {version (\d+)\.} $version -> major] || $major < 13} {
-    stop "Icarus Verilog 13 or later is needed, found '$version'"
-}
+need_tools {iverilog vvp timeout openroad sed}
+need_icarus 13
 
 # ------------------------------------------------------------------
 # Netlist and chain report
@@ -55,7 +31,7 @@ if {![regexp {version (\d+)\.} $version -> major] || $major < 13} {
 # the stitched netlist of the scan stage, which is all that CI builds.
 # The clock tree stage stitches the chains again in tree order, so the
 # routed netlist goes with that stage's chain report.
-set stage [expr {[info exists env(SCAN_SHIFT_STAGE)] ? $env(SCAN_SHIFT_STAGE) : ""}]
+set stage [setting SCAN_SHIFT_STAGE ""]
 if {$stage eq ""} { set stage [expr {[file exists $out_dir/8_final.v] ? "final" : "scan"}] }
 set chain_report $out_dir/reports/[expr {$stage eq "final" ? "6_cts_chains.txt" : "5_scan_chains.txt"}]
 if {![file exists $chain_report]} { stop "no chain report ($chain_report)" }
@@ -76,8 +52,8 @@ if {$stage eq "final"} {
         set source $work/5_scan.v
         write_text $work/export.tcl "read_db $database\nwrite_verilog $source.tmp\n"
         file delete $source.tmp
-        if {[catch {exec openroad -no_init -exit -threads 1 $work/export.tcl >& $work/export.log}] ||
-            ![file exists $source.tmp]} {
+        lassign [run_logged [list openroad -no_init -exit -threads 1 $work/export.tcl] $work/export.log] code
+        if {$code || ![file exists $source.tmp]} {
             stop "the netlist could not be written from $database, log in $work/export.log"
         }
         file rename -force $source.tmp $source
@@ -90,12 +66,7 @@ if {$stage eq "final"} {
 
 # Fill and tap cells have no pins and only slow the compile down
 set netlist $work/${stage}_netlist.v
-set kept {}
-foreach line [split [read_text $source] \n] {
-    if {![regexp {^\s*(FILLER|TAPCELL|DECAP)\w*_ASAP7_75t_(L|R|SL)\s+\S+\s*\(\);\s*$} $line]} { lappend kept $line }
-}
-write_text $netlist [join $kept \n]
-unset kept
+write_text $netlist [strip_fill [read_text $source]]
 
 set chains {}
 foreach line [split [read_text $chain_report] \n] {
@@ -213,9 +184,7 @@ foreach model [concat $kit_models $model_dir/empty.v] {
 }
 set sram_model tb/fakeram_256x128.sv
 set bench scripts/scan_shift/scan_shift_tb.sv
-foreach file [list $sram_model $bench] {
-    if {![file readable $file]} { stop "$file is missing" }
-}
+need_files [list $sram_model $bench]
 
 # ------------------------------------------------------------------
 # Patterns
@@ -283,8 +252,8 @@ proc simulate {name netlist} {
     set image $work/$name.vvp
     set log $work/$name.compile.log
     file delete $image
-    set code [catch {exec iverilog -g2012 -o $image -s scan_shift_tb $bench $netlist $sram_model \
-                         {*}$libraries >& $log}]
+    lassign [run_logged [list iverilog -g2012 -o $image -s scan_shift_tb $bench $netlist $sram_model {*}$libraries] \
+                 $log] code
     foreach line [split [read_text $log] \n] {
         if {$line eq "" || [regexp {sorry: ifnone with an edge-sensitive path is not supported} $line]} continue
         return [list 0 [list "FAIL scan_shift: compiler message '$line', log in $log"]]
@@ -293,13 +262,11 @@ proc simulate {name netlist} {
 
     set log $work/$name.log
     set start [clock seconds]
-    set code [catch {exec timeout 900 vvp -n $image +vectors=$vector_file \
-                         +core_cycles=[dict get $phase_cycles core] +cfg_cycles=[dict get $phase_cycles cfg] \
-                         +both_cycles=[dict get $phase_cycles both] >& $log} message]
+    lassign [run_logged [list timeout 900 vvp -n $image +vectors=$vector_file \
+                             +core_cycles=[dict get $phase_cycles core] +cfg_cycles=[dict get $phase_cycles cfg] \
+                             +both_cycles=[dict get $phase_cycles both]] $log] code message
     set seconds [expr {[clock seconds] - $start}]
-    if {$code && [lindex $::errorCode 0] eq "CHILDSTATUS" && [lindex $::errorCode 2] == 124} {
-        return [list 0 [list "FAIL scan_shift: vvp timed out after 900 s, log in $log"]]
-    }
+    if {$code == 124} { return [list 0 [list "FAIL scan_shift: vvp timed out after 900 s, log in $log"]] }
     if {$code} { return [list 0 [list "FAIL scan_shift: vvp failed ($message), log in $log"]] }
 
     set outputs {}
@@ -381,8 +348,7 @@ if {$argv eq ""} {
     exit [expr {$verdict ne "PASS"}]
 }
 
-set cases [lsort [glob -nocomplain tests/cases/scan_shift_*.sed]]
-if {![llength $cases]} { stop "no bad inputs in tests/cases" }
+set cases [bad_cases scan_shift_*.sed]
 set failed 0
 foreach case $cases {
     set name [file rootname [file tail $case]]
@@ -392,14 +358,6 @@ foreach case $cases {
     if {[read_text $damaged] eq [read_text $netlist]} { stop "$case changes nothing in $netlist" }
 
     lassign [simulate $name $damaged] shift_passed shift_lines
-    set text [join $shift_lines \n]
-    if {!$shift_passed && [string first $expected $text] >= 0} {
-        puts "PASS $name: the check failed with '$expected'"
-        foreach line [lsearch -all -inline -glob $shift_lines "FAIL *"] { puts "  $line" }
-    } else {
-        puts $text
-        puts "FAIL $name: the check [expr {$shift_passed ? "passed" : "failed without '$expected'"}]"
-        incr failed
-    }
+    if {![refused_by_verdicts $name $expected $shift_passed $shift_lines]} { incr failed }
 }
 exit [expr {$failed > 0}]

@@ -201,7 +201,7 @@ checks it. `make reports` writes the routed block's reports into
 | tb/ | self-checking testbench and the SRAM model |
 | constraints/ | SDC by mode (func, shift) |
 | flow/, Makefile | the flow as a Tcl library driven by make |
-| scripts/ | the project's own checks and reports: floorplan, four-state reset, scan shift, idle power, clock report, hold buffers, hold shift, views, timing and IR reports |
+| scripts/ | the project's own checks and reports: floorplan, four-state reset, scan shift, idle power, clock report, hold buffers, hold shift, views, timing and IR reports, with the procedures they share in scripts/lib |
 | tests/cases/ | bad inputs of the project's own checks |
 | signoff/ | sign-off configuration, the specification's locked limits, pending misses |
 | runs/ | runs table, run records, report excerpts, and signoff.csv (written by `signoff run signoff/lpm.toml --record`) |
