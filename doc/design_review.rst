@@ -288,3 +288,18 @@ scripts.
        enable high in func mode.
      - closed (every shift-mode port group has a figure on release 1.0's
        block, worst hold 9.3 ps at FF)
+   * - R21
+     - Detailed routing of the release 1.1 block (run 49) left one M3
+       spacing marker of 14 nm between a supply via stack and a via on the
+       SE pin of a scan flop. That pin runs on M2 beside the rail, and the
+       stacks overlap 3,100 of the 11,342 such pins, so any via onto the
+       pin under a stack breaks the rule. The router cleared every other
+       case and left this one through its last 26 iterations.
+     - medium
+     - The route stage routes again every signal net within a window around
+       each marker, with the nets of pins that the router then finds
+       without access, and fails on a marker left (specification 8.7).
+     - The reroute on run 49's routed block (run 52), ``make
+       route-fix-bad``, and the sign-off routing check of each build.
+     - closed (run 54: the reroute cleared the marker of the same route,
+       and sign-off's routing check passes)

@@ -800,6 +800,13 @@ between flops of one leaf lost at most 7.6 ps in release 1.0, and most of
 the tail comes from hops between leaves, which the chain order of section
 7.2 removes.
 
+Register data lost up to 18.7 ps in the build of release 1.1 (runs 45 and 46),
+more than its margin. A margin of 20 ps at global route added 817 hold
+buffers on the same tree, 2,987 in all against the 2,500 of section 9 (run
+53). The margin stays at 15 ps, because the swaps below meet the few register
+endpoints that routing takes under it. Hold on that routed block was +4.5 ps
+at FF before the swaps (run 49).
+
 After routing, misses are met on the extracted parasitics by swaps between
 threshold flavours, which keep each cell's footprint, pins and wires: a
 driver's SLVT flavour for slew, faster flavours for setup, and a slower
@@ -807,6 +814,14 @@ flavour for hold on a cell with setup slack to spare. Only what swaps cannot
 meet gets added cells, and any added cell routes the whole block again. On
 run 36's routed block, 15 swaps met every miss (run 37), and on that of run
 49, 5 swaps did.
+
+A marker that detailed routing leaves is cleared before the ECO. Every signal
+net of the cells within 1 um of the marker is routed again on the routed
+block, with the net of any pin that the router then finds without access,
+and the window grows to 2 and 4 um in later rounds. The stage fails on a
+marker left after three rounds. The SE pin of the scan flops runs on M2 beside
+the rail, and the supply via stacks on the rails overlap 3,100 of these pins,
+so a via onto the pin under a stack breaks the M3 spacing (run 52).
 
 9. Size
 =======
@@ -845,7 +860,8 @@ scan paths: 5,894 of the hold buffers reach a scan input (SI), counted by
 a hold margin for each class of endpoint (section 8.7), the block of run 49
 has 42,654, of them 1,370 clock buffers, 44 skew buffers and 2,170 hold
 buffers (49 reaching a scan input), or 0.19 hold buffers per flop, within
-the allowance above.
+the allowance above. From release 1.1 the block may hold at most 2,500 hold
+buffers, which ``make hold-buffers`` checks in ``make signoff``.
 
 10. Verification
 ================

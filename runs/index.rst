@@ -40,11 +40,16 @@ the floorplan to global route with the flow of commit e3a581a, and runs 46,
 e3a581a, 629ff32 and 909e0ff. Run 50 is ``make ci`` on a clean clone of the
 commit that records them, and run 51 sign-off of run 49's block with its
 router marker on the pending list. The DRC column of runs 46 to 49 is sign-off's
-router marker count.
+router marker count. Runs 52 to 56 close release 1.1 (record
+release11_signoff.rst): run 52 rerouted the marker of run 49 on a copy of its
+routed database, run 53 tried a larger hold margin at global route on run
+49's tree, run 54 is ``make signoff`` from an empty build folder on a clean
+clone of ee2a5e9, moved to 40d1607 before its scripts ran, run 55 is ``make
+ci`` and run 56 the release run on run 54's block.
 
-===  ==========================================  ========  ========  =========  ========  ===  ==========  ===============  =================
+===  ==========================================  ========  ========  =========  ========  ===  ==========  ===============  ======================
 Run  Stage                                       WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  Area (um2)  Cells            Record
-===  ==========================================  ========  ========  =========  ========  ===  ==========  ===============  =================
+===  ==========================================  ========  ========  =========  ========  ===  ==========  ===============  ======================
 1    bench build                                                                                                            bench_build.rst
 2    placement, depth 8, first                   -26.4     -3,508.3  -9.1                      6,098.8     32,787 / 34,068  place_scan_en.rst
 3    placement, depth 8, scan_en tree            +28.1     0         -9.1                      6,205.8     32,291 / 34,007  place_scan_en.rst
@@ -96,4 +101,9 @@ Run  Stage                                       WNS (ps)  TNS (ps)  Hold (ps)  
 49   make signoff from empty, 909e0ff, fails     +20.9     0         +5.3       0         1    7,768.4     37,021 / 42,654  release11.rst
 50   make ci on a clean clone                                                                                               release11.rst
 51   sign-off of run 49's block, pending row     +20.9     0         +5.3       0         1    7,768.4     37,021 / 42,654  release11.rst
-===  ==========================================  ========  ========  =========  ========  ===  ==========  ===============  =================
+52   reroute of run 49's marker, trials                                                   0                                 release11_signoff.rst
+53   global route, register hold margin 20 ps    +36.7     0         +10.6      0              7,827.9     37,021 / 43,471  release11_signoff.rst
+54   make signoff from empty, ee2a5e9, passes    +20.9     0         +5.3       0         0    7,768.4     37,021 / 42,654  release11_signoff.rst
+55   make ci on a clean clone of 40d1607                                                                                    release11_signoff.rst
+56   signoff --release of release 1.1            +20.9     0         +5.3       0         0    7,768.4     37,021 / 42,654  release11_signoff.rst
+===  ==========================================  ========  ========  =========  ========  ===  ==========  ===============  ======================

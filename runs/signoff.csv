@@ -10,11 +10,11 @@ lpm,core_area_um2,32348.9
 lpm,die_area_um2,35578.5
 lpm,excepted_endpoints,0
 lpm,exceptions,1
-lpm,hold_slack_ns,0.005287
+lpm,hold_slack_ns,0.005289
 lpm,period_ns,1
-lpm,power_mw,64.3575
-lpm,setup_slack_ns,0.020909
-lpm,stdcell_power_mw,9.53231
+lpm,power_mw,64.3576
+lpm,setup_slack_ns,0.020897
+lpm,stdcell_power_mw,9.53241
 lpm,synth_cells,37021
 lpm,timed_endpoints,48204
-lpm,wire_length_um,520095
+lpm,wire_length_um,520087

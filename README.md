@@ -11,41 +11,35 @@ reduced to M1-M7.
 
 ![Routed lpm block](doc/lpm_route.png)
 
-The picture is the block of release 1.1 (run 49, flow of commit 909e0ff),
-drawn by the flow's image script (flow/image.py) from its final DEF: the
-eight SRAMs along the north edge in mirrored pairs around four 20 um pin
-channels, the M7 supply straps every 2.7 um running to the north and south
-edges, and the standard cells below.
+The picture is the signed-off block of release 1.1 (run 54), drawn by the
+flow's image script (flow/image.py) from its final DEF: the eight SRAMs
+along the north edge in mirrored pairs around four 20 um pin channels, the
+M7 supply straps every 2.7 um running to the north and south edges, and the
+standard cells below.
 
 ## Status
 
-Release 1.0 (commit dcad37d) is the signed-off block; it stays buildable
-from its commit, and its records are in runs/closure.rst (runs 35 to 42).
+Release 1.1 is the signed-off block. `make signoff SIGNOFF_ARGS=--record`
+from an empty build folder on a clean clone gave `SIGNOFF PASS lpm: 28
+passed`, and every project script passed (run 54). The clone began at
+commit ee2a5e9 and was moved to 40d1607 during global route, which changes
+only the project's scripts, their records and this file, so that the
+scripts at the end ran from 40d1607. The release commit is RELEASE_COMMIT,
+which adds run 54's figures in runs/signoff.csv and the records, and
+`signoff run signoff/lpm.toml --release` on it and run 54's block gave
+RELEASE_LINE (run 56). signoff/pending is empty. Records: runs/release11.rst
+(runs 43 to 51) and runs/release11_signoff.rst (runs 52 to 56).
 
-The flow of the main branch builds release 1.1, which is not signed off.
-`make signoff` from an empty build folder on a clean clone of commit 909e0ff
-gave `SIGNOFF FAIL lpm (not signed off): 27 passed; failed: routing`, with
-one router marker, a metal spacing of 18 x 14 nm on M3 between VSS and a
-scan_en leaf net, which the kit's DRC deck does not flag (run 49). Every
-other check passed, the goals of release 1.1 included, and every project
-script passed: the floorplan check, the four-state reset, scan shift, idle
-power, the views, the reports and the hold buffer count. The marker now
-stands in signoff/pending, and `signoff run signoff/lpm.toml` on the same
-block then gave `SIGNOFF OPEN lpm (not signed off): 28 passed; open:
-routing` (run 51). The release run (`signoff run --release`) was not made,
-since its bars allow no open item. Two earlier runs of the same
-kind missed on the clock pin slew at TT (74.8 ps and 62.7 ps against 60 ps,
-runs 46 and 48), which the flow of 909e0ff meets (55.7 ps).
+Release 1.0 (commit dcad37d) stays buildable from its commit, and its
+records are in runs/closure.rst (runs 35 to 42).
 
-What release 1.1 changed, on the RTL of release 1.0, each with its run
-(record in runs/release11.rst):
+What release 1.1 changed, on the RTL of release 1.0, each with its run:
 
 - The clock tree is built from clusters of 30 sinks, gates are held within
   10 ps of the clock's mean, leaf drivers whose registers land more than
   45 ps ahead of the latest get a buffer, and leaf nets that span more than
   70 um get a second driver (runs 44 and 47). Register skew at SS on the
-  extracted block fell from 79.2 ps to 52.0 ps (run 49, `make
-  clock-report`).
+  extracted block fell from 79.2 ps to 52.0 ps (`make clock-report`).
 - The chains are stitched again after the clock tree, in the order of a
   depth-first walk of the tree, so consecutive flops share a leaf or a near
   branch point (specification 7.2). Hold buffers that reach a scan input
@@ -53,50 +47,56 @@ What release 1.1 changed, on the RTL of release 1.0, each with its run
 - Global route repairs hold once per class of endpoint with the margin that
   class lost to routing in release 1.0 (scan inputs 10 ps, register data
   15 ps, SRAM pins 25 ps, chain heads 45 ps; run 43, specification 8.7).
-  Global route took 618 s instead of 4,155 s.
+  A 20 ps margin for register data would add 817 hold buffers (run 53).
+- The route stage routes again the signal nets around any marker that
+  detailed routing leaves, and fails on a marker left (design review R21).
+  The one marker of run 49, a via onto a scan flop's SE pin beside a supply
+  via stack, was cleared so in run 52 and again in run 54.
 - The routed timing report times shift mode: scan_en is held at the scan
   flops, since OpenSTA turns a clock gate held in test into one that passes
   only the falling edge (design review R20). The sign-off configuration
   gives the scan ports 40% of their chain clock's period, as the SDC does
   (R19).
+- The project's scripts share their procedures in scripts/lib/common.tcl
+  (runs/duplicates_before.txt and runs/duplicates_after.txt).
 
 Open and weak points, each written down in the records:
 
-- Release 1.1 has one router marker (run 49) and is not signed off. A
-  reroute of the net on the routed database stopped with DRT-1231 (a pin
-  without an access point); the next step is that reroute with the wires of
-  the nets the router names destroyed too, as an ECO stage, or a new build.
-- Register skew at SS is 52.0 ps against the aim of 50 ps (run 49); the SRAM
-  clock pins are 43.3 ps ahead of the register mean there.
-- Hold at FF is +5.3 ps on the block of run 49, on register data: routing
-  took up to 18.7 ps from register data against its 15 ps margin (run 46's
-  pair, `make hold-shift`).
-- Idle power passes with 0.3 points (14.7% against 15%) at SS (run 49).
+- Register skew at SS is 52.0 ps against the aim of 50 ps; the SRAM clock
+  pins are 43.4 ps ahead of the register mean there (run 54, `make
+  clock-report`).
+- Hold at FF is +5.3 ps on register data after the ECO's swaps. Routing
+  took up to 18.7 ps from register data against its 15 ps margin in run
+  46's pair, and hold was +4.5 ps at FF after routing in run 54.
+- Idle power passes with 0.3 points (14.7% against 15%) at SS.
+- 3,100 of the 11,342 scan flops have their SE pin under a supply via
+  stack. Detailed routing left a marker at one of them in runs 49 and 54
+  (the same route) and none in runs 46 and 48, and
+  the reroute clears such markers after the route rather than at placement.
+- The reroute takes the non-default rules off the clock nets while it runs,
+  so its 43 nets may lie at the LEF's spacing from a clock wire.
 - Figures that include the SRAMs (power, IR, Liberty views) rest on the
   kit's typical-only SRAM view and are estimates.
 - The locked limits plan 100,000 cells, twice the requirements' 50,000. No
   pending row can hold the difference, since the size check passes.
-- The project's own scripts repeat their helpers (running a session with a
-  time-out, reading a file, parsing its result), as `duplicates` shows; a
-  shared library for them is not written yet.
 
 ## Targets
 
 The table gives each target against release 1.0 (run 38 on commit c42b02c,
 the stages of release 1.0, dcad37d; clock report of run 37 and its clock
-power from run 43) and the block of release 1.1 (run 49, `make signoff`
-from an empty build folder on a clean clone of commit 909e0ff, and `make
-clock-report` on its block). Figures that include the SRAMs rest on the kit's typical-only SRAM
-view and are estimates.
+power from run 43) and the signed-off block of release 1.1 (run 54, `make
+signoff` from an empty build folder on a clean clone, and `make
+clock-report` on its block). Figures that include the SRAMs rest on the
+kit's typical-only SRAM view and are estimates.
 
-| Target | Specification | Release 1.0 (run 38) | Release 1.1 (run 49) |
+| Target | Specification | Release 1.0 (run 38) | Release 1.1 (run 54) |
 |---|---|---|---|
 | Lookup rate | at least 1000 Mlookups/s | 1000 | 1000 |
 | Latency | at most 23 cycles | 22 | 22 |
-| Sign-off | SIGNOFF PASS | PASS (28 passed) | FAIL, routing: 1 router marker |
+| Sign-off | SIGNOFF PASS | PASS (28 passed) | PASS (28 passed) |
 | core_clk setup, SS | 0 or better | +10.3 ps | +20.9 ps |
-| Hold, SS / TT / FF | 0 or better | +5.3 / +3.3 / +1.6 ps | +23.3 / +15.2 / +5.3 ps |
-| Port skew | at most 50 ps | 28.8 ps (SS) | 18.5 ps (SS) |
+| Hold, SS / TT / FF | 0 or better | +5.3 / +3.3 / +1.6 ps | +22.8 / +15.2 / +5.3 ps |
+| Port skew | at most 50 ps | 28.8 ps (SS) | 18.6 ps (SS) |
 | Clock pin slew, TT | at most 60 ps | 50.8 ps | 55.7 ps |
 | Register skew, core_clk, SS / TT / FF | 50 ps at SS (aim of release 1.1) | 79.2 / 55.6 / 44.7 ps | 52.0 / 46.3 / 42.8 ps |
 | Register latency, mean SS / FF | | 330.2 / 198.7 ps | 329.1 / 197.5 ps |
@@ -109,7 +109,7 @@ view and are estimates.
 | Standard-cell workload power, SS (`make idle-power`) | below release 1.0's for 1.1 | 15.446 mW | 15.055 mW |
 | Idle power | at most 15% of workload | 14.6% (SS), 11.2% (FF) | 14.7% (SS), 11.3% (FF) |
 | Static IR drop, SS (estimate, SRAMs at 4 mW) | at most 2.5% | 2.22% (VDD), 2.21% (VSS) | 2.21% |
-| Signal wire length | | 527,472 um | 520,095 um |
+| Signal wire length | | 527,472 um | 520,087 um |
 | DRC, LVS, equivalence | no violation | pass | pass |
 | Outline | 1.4:1 at 53% | core 213.948 x 151.2 um, 53.0% | same |
 | Coverage | 90% of lines and branches | 100%, 100% | 100%, 100% |
@@ -130,8 +130,8 @@ It runs `signoff run signoff/lpm.toml --only
 lock,design,bench,coverage,mutants`, then the flow through placement and scan
 stitching from an empty build folder with its checks: the place check, the
 floorplan check and its bad inputs, the placed timing report, and `signoff run
-signoff/lpm.toml --early` on the stitched database. It took about 520 s on a
-clean clone of commit 0c7379b beside other runs (run 50). `.ci/run` installs what it needs and
+signoff/lpm.toml --early` on the stitched database, and `make route-fix-bad`.
+It took 658 s on a clean clone of commit 40d1607 beside other runs (run 55). `.ci/run` installs what it needs and
 calls it.
 
 `make signoff` builds everything from a clean checkout to GDS, then runs
@@ -139,12 +139,16 @@ calls it.
 block: the floorplan check, `make fourstate`, `make scan-shift`, `make
 idle-power`, `make views`, `make reports` and `make hold-buffers`, which
 holds the final block to 2,500 hold buffers. It is outside CI. From an empty
-build folder the flow took 67 minutes in run 49 (clock tree 262 s, global
-route 618 s, detailed route 2,355 s on twelve threads, ECO stage 307 s), the
-sign-off command 1,030 s on eight jobs, and the scripts about 20 minutes.
+build folder the whole target took about 2 hours in run 54, with `.ci/run`
+beside it: the flow 91 minutes (clock tree 320 s, global route 967 s,
+detailed route 2,703 s and the reroute of its one marker 691 s on twelve
+threads, ECO stage 332 s), the sign-off command 917 s on eight jobs, and the
+scripts about 15 minutes.
 `make signoff SIGNOFF_ARGS=--record` also writes runs/signoff.csv. The flow's
 stages are synthesis, floorplan, grid, placement, scan, clock tree, global
-route, detailed route, ECO, final and GDS. The scan stage stitches the chains
+route, detailed route, ECO, final and GDS. The route stage ends by routing
+again the signal nets around any marker that detailed routing leaves
+(`flow/route_fix.tcl`), and fails on a marker left. The scan stage stitches the chains
 in placement order, and the clock tree stage stitches them again in the
 order of the tree. Global route repairs hold once per class of endpoint,
 each with its own margin. The ECO stage extracts the routed block in a
@@ -157,7 +161,8 @@ one detailed route holds about 25 GB. Every stage saves its database under
 `build/flow` and is redone only when the content of its inputs changes.
 
 Other targets: `make flow`, `make gds`, `make ir` (the flow's IR estimate fed at
-the block pins), `make image`, `make image-route`, `make clock-report`
+the block pins), `make image`, `make image-route`, `make image-window`
+(M1 to M4 of the final block in a window, with a ring at a marker), `make clock-report`
 (insertion delay, skew by sink group and clock network power at SS, TT and
 FF), `make hold-buffers` (hold buffers by the kind of endpoint they reach),
 `make hold-shift` (the hold slack that detailed routing takes from global
