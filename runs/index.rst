@@ -40,12 +40,13 @@ the floorplan to global route with the flow of commit e3a581a, and runs 46,
 e3a581a, 629ff32 and 909e0ff. Run 50 is ``make ci`` on a clean clone of the
 commit that records them, and run 51 sign-off of run 49's block with its
 router marker on the pending list. The DRC column of runs 46 to 49 is sign-off's
-router marker count. Runs 52 to 56 close release 1.1 (record
+router marker count. Runs 52 to 57 close release 1.1 (record
 release11_signoff.rst): run 52 rerouted the marker of run 49 on a copy of its
 routed database, run 53 tried a larger hold margin at global route on run
 49's tree, run 54 is ``make signoff`` from an empty build folder on a clean
 clone of ee2a5e9, moved to 40d1607 before its scripts ran, run 55 is ``make
-ci`` and run 56 the release run on run 54's block.
+ci``, and runs 56 and 57 are the release run and ``make signoff`` on
+clean clones of release 1.1 (0b1dfa5) with run 54's build folder.
 
 ===  ==========================================  ========  ========  =========  ========  ===  ==========  ===============  ======================
 Run  Stage                                       WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  Area (um2)  Cells            Record
@@ -106,4 +107,5 @@ Run  Stage                                       WNS (ps)  TNS (ps)  Hold (ps)  
 54   make signoff from empty, ee2a5e9, passes    +20.9     0         +5.3       0         0    7,768.4     37,021 / 42,654  release11_signoff.rst
 55   make ci on a clean clone of 40d1607                                                                                    release11_signoff.rst
 56   signoff --release of release 1.1            +20.9     0         +5.3       0         0    7,768.4     37,021 / 42,654  release11_signoff.rst
+57   make signoff of release 1.1 (0b1dfa5)       +20.9     0         +5.3       0         0    7,768.4     37,021 / 42,654  release11_signoff.rst
 ===  ==========================================  ========  ========  =========  ========  ===  ==========  ===============  ======================

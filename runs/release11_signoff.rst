@@ -209,3 +209,110 @@ Sign-off's own lines:
 
 ``.ci/run`` on a clean clone of 40d1607, with an empty home folder, passed in
 658 s beside run 54 (run 55), the new ``make route-fix-bad`` included.
+
+6. Release 1.1 (Runs 56 and 57)
+===============================
+
+Release 1.1 is commit 0b1dfa5, which holds run 54's figures in
+runs/signoff.csv and the records up to section 5. It differs from 40d1607 only
+in the records, the README and the documents. Both release runs were made on
+clean clones of it whose build folders were linked to run 54's.
+
+Run 56, ``signoff run signoff/lpm.toml --release -j 8`` with its own output
+folder, applied the release bars and passed every check, the record of run
+54 included, in 1,043 s. The tool's own lines:
+
+::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         3 of 3 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 29 s
+    PASS  structure    7 of 7 items passed, 33 s
+    PASS  design       14 of 14 items passed, 40 s
+    PASS  placement    4 of 4 items passed, 105 s
+    PASS  equiv        6 of 6 items passed, 135 s
+    PASS  electrical   13 of 13 items passed, 142 s
+    PASS  parasitics   3 of 3 items passed, 142 s
+    PASS  corners      11 of 11 items passed, 148 s
+    PASS  slack        36 of 36 items passed, 148 s
+    PASS  coverage     3 of 3 items passed, 171 s
+    PASS  lvs          7 of 7 items passed, 214 s
+    PASS  crossings    2 of 2 items passed, 248 s
+    PASS  grid         7 of 7 items passed, 258 s
+    PASS  macros       7 of 7 items passed, 387 s
+    PASS  power        4 of 4 items passed, 408 s
+    PASS  bench        16 of 16 items passed, 443 s
+    PASS  exceptions   3 of 3 items passed, 463 s
+    PASS  clocks       16 of 16 items passed, 464 s
+    PASS  constrained  19 of 19 items passed, 464 s
+    PASS  sdc          21 of 21 items passed, 464 s
+    PASS  rtl          7 of 7 items passed, 574 s
+    PASS  routing      7 of 7 items passed, 669 s
+    PASS  gatesim      24 of 24 items passed, 875 s
+    PASS  drc          3 of 3 items passed, 969 s
+    PASS  ir           2 of 2 items passed, 980 s
+    PASS  mutants      2 of 2 items passed, 1039 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        7 of 7 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS lpm: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Run 57, ``make signoff SIGNOFF_ARGS=--record`` on another clean clone of
+0b1dfa5 with the same build folder, redid no stage, since every stamp
+matched, and gave ``SIGNOFF PASS lpm: 28 passed; not applicable: frozen,
+antenna, rebuilt, levels, faults, record``, with runs/signoff.csv written
+again unchanged. Every project script passed with the figures of run 54:
+the floorplan check, the four-state reset, scan shift (16 chains, 877
+cycles), idle power (14.7% at SS, 11.3% at FF), the six view checks, the
+reports and the hold buffer count (2,170 against 2,500). The target took
+1,675 s.
+
+Release 1.1 is therefore signed off, with no pending row.
+
+7. Release 1.0 Against Release 1.1
+==================================
+
+The table compares the signed-off blocks of release 1.0 (runs 37 and 38, and
+run 43 for its clock power) and release 1.1 (run 54). Latency and skew are
+those of ``make clock-report`` on the extracted block. Clock power there uses
+the default activities, while sign-off's uses the workload's. Power figures
+that include the SRAMs rest on their typical-only view and are estimates.
+
+==================================  ====================  ====================
+Figure                              Release 1.0           Release 1.1
+==================================  ====================  ====================
+placed cells (taps excluded)        48,760                42,654
+hold buffers                        8,222                 2,170
+  reaching an SI pin                5,894                 49
+cell area                           8,222.7 um2           7,768.4 um2
+clock buffers                       1,395 + 15 gate       1,370 + 35 gate
+                                                          + 9 leaf
+register latency, mean SS / FF      330.2 / 198.7 ps      329.1 / 197.5 ps
+register skew SS / TT / FF          79.2 / 55.6 / 44.7    52.0 / 46.3 / 42.8
+port registers from the mean, SS    -28.8 to +28.6 ps     -13.0 to +18.6 ps
+worst clock pin slew, TT            50.8 ps               55.7 ps
+clock power, report, SS / FF        9.98 / 16.64 mW       10.24 / 17.08 mW
+clock power, sign-off, SS           3.84 mW               3.77 mW
+workload power, SS                  64.59 mW              64.36 mW
+  standard cells                    9.76 mW               9.53 mW
+standard cells, idle-power script   15.446 mW             15.055 mW
+idle over workload, SS / FF         14.6% / 11.2%         14.7% / 11.3%
+setup, SS / TT / FF                 +10.3 / +248.0 /      +20.9 / +265.9 /
+                                    +347.0 ps             +338.2 ps
+hold, SS / TT / FF                  +5.3 / +3.3 / +1.6    +22.8 / +15.2 / +5.3
+scan_in hold, FF                    +1.6 ps               +16.8 ps
+static IR drop, SS                  2.22%                 2.21%
+signal wire length                  527,472 um            520,087 um
+vias                                584,699               554,404
+router markers after routing        0                     0 (1 before the
+                                                          reroute)
+==================================  ====================  ====================
+
+Every target of release 1.1 holds on the block: 42,654 placed cells against
+43,500, 2,170 hold buffers against 2,500, 7,768.4 um2 against 7,850, and
+15.055 mW of standard-cell workload power at SS against release 1.0's
+15.446 mW. Register skew at SS is 52.0 ps against the aim of 50 ps, and the
+idle margin is 0.3 points at SS.

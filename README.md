@@ -24,11 +24,14 @@ from an empty build folder on a clean clone gave `SIGNOFF PASS lpm: 28
 passed`, and every project script passed (run 54). The clone began at
 commit ee2a5e9 and was moved to 40d1607 during global route, which changes
 only the project's scripts, their records and this file, so that the
-scripts at the end ran from 40d1607. The release commit is RELEASE_COMMIT,
-which adds run 54's figures in runs/signoff.csv and the records, and
+scripts at the end ran from 40d1607. The release commit is 0b1dfa5 (tag
+v1.1), which adds run 54's figures in runs/signoff.csv and the records.
 `signoff run signoff/lpm.toml --release` on it and run 54's block gave
-RELEASE_LINE (run 56). signoff/pending is empty. Records: runs/release11.rst
-(runs 43 to 51) and runs/release11_signoff.rst (runs 52 to 56).
+`SIGNOFF PASS lpm: 29 passed; not applicable: frozen, antenna, rebuilt,
+levels, faults` (run 56), and `make signoff` on another clean clone of it,
+with run 54's build folder, redid no stage and passed again with every
+script (run 57). signoff/pending is empty. Records: runs/release11.rst (runs
+43 to 51) and runs/release11_signoff.rst (runs 52 to 57).
 
 Release 1.0 (commit dcad37d) stays buildable from its commit, and its
 records are in runs/closure.rst (runs 35 to 42).
