@@ -27,6 +27,14 @@ FLOW_TCL   := flow/common.tcl flow/settings.tcl flow/checks.tcl
 SDC        := constraints/lpm_func.sdc constraints/lpm_shift.sdc constraints/lpm_common.sdc
 
 OPENROAD := openroad -no_init -exit
+
+# Placement and the repairs give the same result only at the same thread
+# count, so every stage runs at a fixed count, whatever FLOW_THREADS says;
+# the count is part of each stage's stamp.
+STAGE_THREADS := 8
+ROUTE_THREADS := 12
+STAGE_ROAD    := env FLOW_THREADS=$(STAGE_THREADS) $(OPENROAD)
+ROUTE_ROAD    := env FLOW_THREADS=$(ROUTE_THREADS) $(OPENROAD)
 YOSYS    := yosys
 STAMP    := tclsh flow/stamp.tcl
 STAMPS   := $(OUT_DIR)/stamps
@@ -63,31 +71,31 @@ $(STAMPS)/synth.sum: $(STAMPS)/tech.sum FORCE
 	@$(STAMP) $@ $< -design $(DESIGN_JSON) flow/synth.tcl -value $(SYNTH_PERIOD_PS)
 
 $(STAMPS)/floorplan.sum: $(OUT_DIR)/1_synth.v FORCE
-	@$(STAMP) $@ $< $(OUT_DIR)/reports/synth_stat.txt flow/floorplan.tcl $(FLOW_TCL) $(SDC)
+	@$(STAMP) $@ $< $(OUT_DIR)/reports/synth_stat.txt flow/floorplan.tcl $(FLOW_TCL) $(SDC) -value $(STAGE_THREADS)
 
 $(STAMPS)/pdn.sum: $(OUT_DIR)/2_floorplan.odb FORCE
-	@$(STAMP) $@ $< flow/pdn.tcl $(FLOW_TCL) $(SDC)
+	@$(STAMP) $@ $< flow/pdn.tcl $(FLOW_TCL) $(SDC) -value $(STAGE_THREADS)
 
 $(STAMPS)/place.sum: $(OUT_DIR)/3_pdn.odb FORCE
-	@$(STAMP) $@ $< flow/place.tcl $(FLOW_TCL) $(SDC)
+	@$(STAMP) $@ $< flow/place.tcl flow/spares.tcl $(FLOW_TCL) $(SDC) -value $(STAGE_THREADS)
 
 $(STAMPS)/scan.sum: $(OUT_DIR)/4_place.odb FORCE
-	@$(STAMP) $@ $< flow/scan.tcl flow/scan_chains.tcl $(FLOW_TCL) $(SDC)
+	@$(STAMP) $@ $< flow/scan.tcl flow/scan_chains.tcl $(FLOW_TCL) $(SDC) -value $(STAGE_THREADS)
 
 $(STAMPS)/cts.sum: $(OUT_DIR)/5_scan.odb FORCE
-	@$(STAMP) $@ $< flow/cts.tcl flow/scan_chains.tcl $(FLOW_TCL) $(SDC)
+	@$(STAMP) $@ $< flow/cts.tcl flow/scan_chains.tcl $(FLOW_TCL) $(SDC) -value $(STAGE_THREADS)
 
 $(STAMPS)/grt.sum: $(OUT_DIR)/6_cts.odb FORCE
-	@$(STAMP) $@ $< flow/grt.tcl $(FLOW_TCL) $(SDC)
+	@$(STAMP) $@ $< flow/grt.tcl $(FLOW_TCL) $(SDC) -value $(STAGE_THREADS)
 
 $(STAMPS)/route.sum: $(OUT_DIR)/7_1_grt.odb FORCE
-	@$(STAMP) $@ $< flow/route.tcl flow/route_fix.tcl flow/route_fix_session.tcl $(FLOW_TCL)
+	@$(STAMP) $@ $< flow/route.tcl flow/route_fix.tcl flow/route_fix_session.tcl $(FLOW_TCL) -value $(ROUTE_THREADS)
 
 $(STAMPS)/eco.sum: $(OUT_DIR)/7_route.odb FORCE
-	@$(STAMP) $@ $< flow/extract.tcl flow/eco.tcl flow/eco_apply.tcl $(FLOW_TCL) $(SDC)
+	@$(STAMP) $@ $< flow/extract.tcl flow/eco.tcl flow/eco_apply.tcl $(FLOW_TCL) $(SDC) -value $(STAGE_THREADS)/$(ROUTE_THREADS)
 
 $(STAMPS)/final.sum: $(OUT_DIR)/7_2_eco.odb FORCE
-	@$(STAMP) $@ $< flow/final.tcl $(FLOW_TCL) $(SDC)
+	@$(STAMP) $@ $< flow/final.tcl $(FLOW_TCL) $(SDC) -value $(STAGE_THREADS)
 
 $(STAMPS)/gds.sum: $(OUT_DIR)/8_final.odb FORCE
 	@$(STAMP) $@ $< $(OUT_DIR)/8_final.def flow/gds.py $(TECH_DIR)/asap7_m7.lyt
@@ -107,48 +115,46 @@ $(OUT_DIR)/1_synth.v: $(STAMPS)/synth.sum | $(TECH_DIR)/asap7_tech_m7.lef
 
 floorplan: $(OUT_DIR)/2_floorplan.odb
 $(OUT_DIR)/2_floorplan.odb: $(STAMPS)/floorplan.sum
-	$(call run_stage,floorplan,$(OPENROAD) flow/floorplan.tcl)
+	$(call run_stage,floorplan,$(STAGE_ROAD) flow/floorplan.tcl)
 
 pdn: $(OUT_DIR)/3_pdn.odb
 $(OUT_DIR)/3_pdn.odb: $(STAMPS)/pdn.sum
-	$(call run_stage,pdn,$(OPENROAD) flow/pdn.tcl)
+	$(call run_stage,pdn,$(STAGE_ROAD) flow/pdn.tcl)
 
 place: $(OUT_DIR)/4_place.odb
 $(OUT_DIR)/4_place.odb: $(STAMPS)/place.sum
-	$(call run_stage,place,$(OPENROAD) flow/place.tcl)
+	$(call run_stage,place,$(STAGE_ROAD) flow/place.tcl)
 
 scan: $(OUT_DIR)/5_scan.odb
 $(OUT_DIR)/5_scan.odb: $(STAMPS)/scan.sum
-	$(call run_stage,scan,$(OPENROAD) flow/scan.tcl)
+	$(call run_stage,scan,$(STAGE_ROAD) flow/scan.tcl)
 
 cts: $(OUT_DIR)/6_cts.odb
 $(OUT_DIR)/6_cts.odb: $(STAMPS)/cts.sum
-	$(call run_stage,cts,$(OPENROAD) flow/cts.tcl)
+	$(call run_stage,cts,$(STAGE_ROAD) flow/cts.tcl)
 
 grt: $(OUT_DIR)/7_1_grt.odb
 $(OUT_DIR)/7_1_grt.odb: $(STAMPS)/grt.sum
-	$(call run_stage,grt,$(OPENROAD) flow/grt.tcl)
+	$(call run_stage,grt,$(STAGE_ROAD) flow/grt.tcl)
 
-# the router gives the same result only at the same thread count, so both
-# routing stages pin it; markers left by detailed routing are rerouted
-ROUTE_THREADS := 12
+# markers left by detailed routing are rerouted
 route: $(OUT_DIR)/7_route.odb
 $(OUT_DIR)/7_route.odb: $(STAMPS)/route.sum
-	$(call run_stage,route,env FLOW_THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/route.tcl)
+	$(call run_stage,route,$(ROUTE_ROAD) flow/route.tcl)
 	$(call run_stage,route-fix,env FLOW_THREADS=$(ROUTE_THREADS) tclsh flow/route_fix.tcl)
 
 # setup, hold, slew and input buffers on extracted parasitics; threshold
 # swaps alone are listed and then made on the routed block by eco_apply
 eco: $(OUT_DIR)/7_2_eco.odb
 $(OUT_DIR)/7_2_eco.odb: $(STAMPS)/eco.sum
-	$(call run_stage,extract,$(OPENROAD) flow/extract.tcl)
-	$(call run_stage,eco,env FLOW_THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/eco.tcl)
-	$(call run_stage,eco-apply,$(OPENROAD) flow/eco_apply.tcl)
+	$(call run_stage,extract,$(STAGE_ROAD) flow/extract.tcl)
+	$(call run_stage,eco,$(ROUTE_ROAD) flow/eco.tcl)
+	$(call run_stage,eco-apply,$(STAGE_ROAD) flow/eco_apply.tcl)
 
 # the DEF and netlist are written with the database
 final: $(OUT_DIR)/8_final.odb
 $(OUT_DIR)/8_final.odb: $(STAMPS)/final.sum
-	$(call run_stage,final,$(OPENROAD) flow/final.tcl)
+	$(call run_stage,final,$(STAGE_ROAD) flow/final.tcl)
 
 gds: $(OUT_DIR)/8_final.gds
 $(OUT_DIR)/8_final.gds: $(STAMPS)/gds.sum

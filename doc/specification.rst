@@ -484,7 +484,9 @@ stash and carry data                        their write enables (per level)
 hash matrix rows, register file fields      their write enables
 exchange ack, command start, rejected flag  req or ack of the exchange
 lookup, hit and corrected counters          their count events (one gate each)
-uncorrectable counter, ECC_LOCATION         an uncorrectable read at any level
+uncorrectable counter                       an uncorrectable read at any level
+ECC_LOCATION (location and valid)           an uncorrectable read at any level,
+                                            on a gate of its own
 insert engine state and command context     STATUS.busy or a command start
 AXI slave channel and response state        a valid, a low ready, or a reset or
                                             reset request of either domain
@@ -504,7 +506,10 @@ SRAM clock pins                             ungated; ce_in idles the macro
 
 Every enable is OR-ed with the domain's logic reset (section 6.2). The gates are the
 kit's integrated clock-gate cell behind lpm_clock_gate, whose test enable is
-scan_en. The counts of ungated flops are those of the synthesized netlist of
+scan_en. ECC_LOCATION has a gate of its own, apart from the uncorrectable
+counter, with the same enable, so that a later change to when the location is
+captured touches only that gate's enable and the valid bit's logic (section
+11). The counts of ungated flops are those of the synthesized netlist of
 the frozen RTL, 220 in all. Gates are placed with their logic, and a gate
 whose registers land early is delayed after the tree (section 8.4).
 
@@ -874,3 +879,126 @@ and double errors by raw write, core reset alone in traffic, cfg reset alone in
 traffic, an access in the first cycle after each reset, lookups racing inserts
 and deletes of the same keys, clear, hash reprogramming, and random mixes. The
 workload run measures the lookup rate and latency from the traffic.
+
+11. Spare Cells
+===============
+
+From release 1.2 the block carries spare cells, so that a functional fix found
+after the base layers are made can be wired in the metal and via layers alone.
+Every cell, tie cell, tap and filler then keeps its place and master, and only
+wires and vias from V1 upward change.
+
+11.1 Mix
+--------
+
+Each group holds the cells below, all LVT like the rest of the logic. The mix
+covers the gates that small fixes of control logic use, the flops that a fix
+needing state uses, and the buffers and delay cell that mend timing after a
+metal-only change, where no cell can be resized or added.
+
+======  ===============  ===================================================
+Type    Cell             Reason
+======  ===============  ===================================================
+inv     INVx2            inversion, and the inverted register outputs (QN)
+buf     BUFx2            splitting a load from a shared net
+buf4    BUFx4            a long new wire across a group pitch
+delay   HB1xp67          hold repair on a new path
+nand2   NAND2xp5         two-input decode
+nor2    NOR2xp33         two-input decode
+and2    AND2x2           enable qualification without an extra inverter
+or2     OR2x2            enable merging without an extra inverter
+xor2    XOR2xp5          comparison and parity
+xnor2   XNOR2xp5         comparison and parity
+aoi22   AOI22xp5         two-way select or hold of a register bit
+oai22   OAI22xp5         two-way select or hold of a register bit
+nand3   NAND3xp33        three-input decode of an address
+nor3    NOR3xp33         three-input decode of an address
+flop0   SDFHx1           a new state bit, of the design's own scan type
+flop1   SDFHx1           a second state bit
+tiehi   TIEHIx1          a constant 1 for a fix
+tielo   TIELOx1          holds every input of the group
+======  ===============  ===================================================
+
+The group beside the register file holds 28 more cells, sized from synthesis
+of the planned change of ECC_LOCATION (section 11.4) mapped onto the spare
+types alone. The register file synthesized alone needs 21 gates for it, and
+the cone rebuilt from register outputs in the whole block needs 26, because
+the OR of the level's error flags and the write decode are not registers. The
+table gives the gates of each synthesis and the spares within reach of the
+register file, its own group and the base mix of the groups around it.
+
+=======  =============  ===========  ==========================
+Type     Register file  Whole block  Group beside the register
+         alone          cone         file
+=======  =============  ===========  ==========================
+nand3    6              8            8
+and2     2              5            5
+nor3     2              5            5
+nor2     5              0            5
+nand2    2              4            4
+inv      4              2            4
+or2      0              2            2
+aoi22    0              0            2
+oai22    0              0            2
+=======  =============  ===========  ==========================
+
+11.2 Pattern
+------------
+
+A group is about 2.5 um wide and four rows high, and its cells are placed
+around its centre and legalized with the rest. Groups stand on a regular
+pattern over the whole standard-cell area: seven columns at 30.56 um pitch in
+two rows over the area below the SRAMs, and two groups in each of the four pin
+channels, at the channel's centre. The four rows of groups lie 17.8, 56.0,
+94.2 and 132.3 um above the core's lower edge, so that every row site is
+within 20 um in x and in y of a spare of every type, with about 1.8 um to
+spare for legalization. With the group beside the register file there are 23
+groups.
+
+11.3 Connections
+----------------
+
+Spares are created after global placement and repair, and legalized by the
+detailed placement of the same stage. They are then fixed in place, so later
+legalization does not move them. They are named ``spare_<group>_<type>``,
+where the group is ``g00`` to ``g21`` in the order above, or ``rf``.
+
+Every input of a spare is held low by the group's TIELO, so no input floats or
+goes straight to a rail. Outputs are left open. The flops' D, SI and SE are
+held low, and their clock pins join the gated clock net nearest to them
+before the clock tree is built, so that they are clocked only when that unit
+is and add nothing in idle. A fix that needs state then connects only data
+pins.
+
+The spare flops are in no scan chain, because their captured value is
+constant and a fix that uses them will rewire D. The chain stitching and the
+chain check leave out ``spare_*`` by name. Every spare except the flops is
+dont_touch, so no repair resizes, moves or removes it. The flops are left
+free, because a dont_touch flop stops the clock tree builder, and the spare
+report checks that none of them was resized or removed.
+
+``make spares`` reports the spares by type, their area and share of the
+standard-cell area, the largest distance from any row site to the nearest
+spare of each type, and any spare moved, resized, removed or connected
+otherwise since it was created, which fails the report.
+
+The spares' leakage and clock power must stay within 50 uW at SS, because
+idle power passes its 15% limit with about 0.3 points to spare.
+
+11.4 Planned Change of ECC_LOCATION
+-----------------------------------
+
+Software needs the first uncorrectable entry, not the last. In a later
+release ECC_LOCATION will hold the first location it captures until software
+writes 1 to its valid bit (bit 31, write-one-to-clear). A full-word write to
+0x050 with bit 31 set clears valid and the location reads zero, and a write
+with bit 31 clear changes nothing. When a clear and a capture meet at one core_clk edge, the capture
+wins: the new location is stored and valid stays 1, so no error found after
+software read the register is lost. ECC_UNCORR_COUNT keeps counting every
+uncorrectable read.
+
+The change is made as a metal-only ECO on the routed block. Its RTL and
+testbench changes are patches applied to copies, the patched RTL is
+synthesized again as the reference, and the changed logic is wired onto the
+nearest free spares. Timing is mended only with spare buffers, delay cells
+and wires.

@@ -95,6 +95,7 @@ foreach inst [[block] getInsts] {
         lappend register_pins [get_pins "$name/ENA"] [get_pins "$name/SE"]
     }
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {[string match spare_* $name]} continue
     lappend register_pins [get_pins "$name/D"] [get_pins "$name/SE"]
     if {[scan_input_source [$inst findITerm SI]] eq "port"} {
         lappend chain_heads [get_pins "$name/SI"]

@@ -153,6 +153,12 @@ repair_tie_fanout -separation 0.5 TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 0.5 TIEHIx1_ASAP7_75t_L/H
 
 # ------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------
+
+source $flow_dir/spares.tcl
+
+# ------------------------------------------------------------------
 # Detailed placement
 # ------------------------------------------------------------------
 
@@ -165,6 +171,9 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin $place(setup_margin) -skip_pin_swap
 detailed_placement
 check_placement -verbose
+
+# later legalization leaves the spares where they are
+foreach inst $spares { $inst setPlacementStatus FIRM }
 
 global_connect
 estimate_parasitics -placement

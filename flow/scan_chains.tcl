@@ -30,6 +30,8 @@ proc scan_domains {} {
     set domains {}
     foreach inst [[block] getInsts] {
         if {![string match SDFH* [[$inst getMaster] getName]]} continue
+        # spare flops stay off the chains until a fix uses them
+        if {[string match spare_* [$inst getName]]} continue
         set clock [clock_port [$inst findITerm CLK]]
         if {$clock ni {core_clk cfg_clk}} { fail "[$inst getName] is clocked from '$clock'" }
         dict lappend domains $clock $inst
@@ -117,7 +119,7 @@ proc tree_order {port} {
             set master [$inst getMaster]
             set pin [[$iterm getMTerm] getName]
             if {[string match SDFH* [$master getName]]} {
-                if {$pin eq "CLK"} { lappend flops $inst }
+                if {$pin eq "CLK" && ![string match spare_* [$inst getName]]} { lappend flops $inst }
             } elseif {[$master isSequential] && ![clock_gate $inst] || [$master isBlock]} {
                 continue
             } elseif {$pin in {A CLK}} {
@@ -217,6 +219,7 @@ proc stitch_chains {chains master report_file} {
 # buffers are freed, and the scan_out ports are left without a net.
 proc unstitch_chains {} {
     foreach inst [[block] getInsts] {
+        if {[string match spare_* [$inst getName]]} continue
         if {[string match SDFH* [[$inst getMaster] getName]]} { [$inst findITerm SI] disconnect }
     }
     for {set chain 0} {$chain < 16} {incr chain} {

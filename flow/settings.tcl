@@ -70,6 +70,65 @@ set place(scan_leaf_loads) 32
 set place(scan_trunk_loads) 16
 set place(scan_buffer)     BUFx4_ASAP7_75t_L
 
+# Spare groups: 7 columns over the row below the SRAMs and 2 groups in each
+# level's pin channel, so that every row site lies within 20 um in x and y of
+# every type. Rows of groups are in um above the core's lower edge.
+set spare(band_columns) 7
+set spare(band_rows)    {17.78 55.97}
+set spare(channel_rows) {94.15 132.34}
+set spare(types) {
+    flop0  SDFHx1_ASAP7_75t_L
+    inv    INVx2_ASAP7_75t_L
+    buf    BUFx2_ASAP7_75t_L
+    flop1  SDFHx1_ASAP7_75t_L
+    buf4   BUFx4_ASAP7_75t_L
+    delay  HB1xp67_ASAP7_75t_L
+    nand2  NAND2xp5_ASAP7_75t_L
+    nor2   NOR2xp33_ASAP7_75t_L
+    xor2   XOR2xp5_ASAP7_75t_L
+    xnor2  XNOR2xp5_ASAP7_75t_L
+    aoi22  AOI22xp5_ASAP7_75t_L
+    oai22  OAI22xp5_ASAP7_75t_L
+    and2   AND2x2_ASAP7_75t_L
+    or2    OR2x2_ASAP7_75t_L
+    nand3  NAND3xp33_ASAP7_75t_L
+    nor3   NOR3xp33_ASAP7_75t_L
+    tiehi  TIEHIx1_ASAP7_75t_L
+    tielo  TIELOx1_ASAP7_75t_L
+}
+# beside the register file, enough for the change of ECC_LOCATION even
+# when its cone is rebuilt from register outputs alone
+set spare(rf_types) {
+    nand3_1 NAND3xp33_ASAP7_75t_L
+    nand3_2 NAND3xp33_ASAP7_75t_L
+    nand3_3 NAND3xp33_ASAP7_75t_L
+    nand3_4 NAND3xp33_ASAP7_75t_L
+    nand3_5 NAND3xp33_ASAP7_75t_L
+    nand3_6 NAND3xp33_ASAP7_75t_L
+    nand3_7 NAND3xp33_ASAP7_75t_L
+    and2_1  AND2x2_ASAP7_75t_L
+    and2_2  AND2x2_ASAP7_75t_L
+    and2_3  AND2x2_ASAP7_75t_L
+    and2_4  AND2x2_ASAP7_75t_L
+    nor3_1  NOR3xp33_ASAP7_75t_L
+    nor3_2  NOR3xp33_ASAP7_75t_L
+    nor3_3  NOR3xp33_ASAP7_75t_L
+    nor3_4  NOR3xp33_ASAP7_75t_L
+    nor2_1  NOR2xp33_ASAP7_75t_L
+    nor2_2  NOR2xp33_ASAP7_75t_L
+    nor2_3  NOR2xp33_ASAP7_75t_L
+    nor2_4  NOR2xp33_ASAP7_75t_L
+    nand2_1 NAND2xp5_ASAP7_75t_L
+    nand2_2 NAND2xp5_ASAP7_75t_L
+    nand2_3 NAND2xp5_ASAP7_75t_L
+    inv_1   INVx2_ASAP7_75t_L
+    inv_2   INVx2_ASAP7_75t_L
+    inv_3   INVx2_ASAP7_75t_L
+    or2_1   OR2x2_ASAP7_75t_L
+    aoi22_1 AOI22xp5_ASAP7_75t_L
+    oai22_1 OAI22xp5_ASAP7_75t_L
+}
+
 # ------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------

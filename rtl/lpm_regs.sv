@@ -438,6 +438,25 @@ module lpm_regs #(
     end
   end
 
+  // The count and the location have a clock gate each, so that a change
+  // to when the location is captured touches only the location gate's
+  // enable and the valid bit's logic.
+  logic uncorrectable_clk;
+
+  lpm_clock_gate u_gate_uncorrectable (
+    .clk         (core_clk),
+    .enable      ((|ev_uncorrectable) | core_reset),
+    .test_enable (scan_en),
+    .gated_clk   (uncorrectable_clk)
+  );
+
+  always_ff @(posedge uncorrectable_clk) begin
+    if (core_reset)
+      uncorrectable_count <= '0;
+    else
+      uncorrectable_count <= uncorrectable_count + 32'(uncorrectable_levels);
+  end
+
   lpm_clock_gate u_gate_location (
     .clk         (core_clk),
     .enable      ((|ev_uncorrectable) | core_reset),
@@ -447,13 +466,11 @@ module lpm_regs #(
 
   always_ff @(posedge location_clk) begin
     if (core_reset) begin
-      uncorrectable_count <= '0;
-      location_valid      <= 1'b0;
-      location            <= '0;
+      location_valid <= 1'b0;
+      location       <= '0;
     end else begin
-      uncorrectable_count <= uncorrectable_count + 32'(uncorrectable_levels);
-      location_valid      <= 1'b1;
-      location            <= location_next;
+      location_valid <= 1'b1;
+      location       <= location_next;
     end
   end
 

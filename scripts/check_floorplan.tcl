@@ -437,7 +437,7 @@ set scan_flops {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[regexp {^(DFF|DHL|DLL)} $master]} { lappend errors "[$inst getName] ($master) is no scan flop" }
-    if {[string match SDFH* $master]} { lappend scan_flops $inst }
+    if {[string match SDFH* $master] && ![string match spare_* [$inst getName]]} { lappend scan_flops $inst }
 }
 verdict scan_flops $errors
 

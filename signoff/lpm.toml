@@ -149,15 +149,26 @@ load_ff   = 5
 # ------------------------------------------------------------------
 
 # Release 1.1 takes out hold buffers that release 1.0 needed only for
-# its chain order and clock skew (48,760 cells, 8,222.7 um2 there).
-# Taps and fill are not counted.
+# its chain order and clock skew (48,760 cells, 8,222.7 um2 there). From
+# release 1.2 the block holds 442 spare cells of 47.60 um2, counted apart;
+# make spares checks both figures on the block. Taps and fill are not counted.
 [[goal]]
-figure = "placed_cells"
+figure = "placed_cells_without_spares"
+value  = "placed_cells - 442"
 max    = 43500
 
 [[goal]]
-figure = "cell_area_um2"
+figure = "placed_cells"
+max    = 43942
+
+[[goal]]
+figure = "cell_area_without_spares_um2"
+value  = "cell_area_um2 - 47.60"
 max    = 7850
+
+[[goal]]
+figure = "cell_area_um2"
+max    = 7930
 
 # workload power of the standard cells at SS, below release 1.0's
 # 9.763 mW; the SRAMs' share rests on their typical-only view

@@ -58,7 +58,7 @@ if {!$free && [string match *shift* $sdc]} {
     unset_case_analysis [get_ports scan_en]
     set scan_enables {}
     foreach inst [[block] getInsts] {
-        if {[string match SDFH* [[$inst getMaster] getName]]} {
+        if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
             lappend scan_enables [get_pins "[$inst getName]/SE"]
         }
     }

@@ -26,6 +26,10 @@ if {$argv ni {{} -bad}} { stop "unknown arguments '$argv'" }
 # ------------------------------------------------------------------
 
 set limit_pct      15.0
+# standard-cell workload power at SS: release 1.1's 15.055 mW plus the
+# spare cells' budget of 50 uW, which also bounds the spares alone
+set sustained_max_mw 15.11
+set spare_max_mw     0.050
 set annotated_min  98.0
 set corners        {SS FF}
 set macro_master   fakeram_256x128
@@ -427,9 +431,12 @@ proc milliwatts {watts} { return [format "%.3f" [expr {$watts * 1000.0}]] }
 
 # returns whether every corner passed, and the report lines
 proc measure {overrides} {
-    global measurements corners limit_pct annotated_min netlist spef
+    global measurements corners limit_pct annotated_min netlist spef sustained_max_mw spare_max_mw
     set scope idle_power_top/bench/dut
     if {[dict exists $overrides scope]} { set scope [dict get $overrides scope] }
+    foreach key {sustained_max_mw spare_max_mw} {
+        if {[dict exists $overrides $key]} { set $key [dict get $overrides $key] }
+    }
 
     set windows {}
     foreach {name item} $measurements {
@@ -467,6 +474,24 @@ proc measure {overrides} {
                 set passed 0
             }
             dict set figures $name [dict get $power cells]
+            set spare_power 0.0
+            if {[dict exists $power parts "spare cells"]} {
+                set spare_power [lindex [dict get $power parts "spare cells"] 0]
+            }
+            dict set spare_figures $name $spare_power
+        }
+        if {$corner eq "SS"} {
+            set ok [expr {[dict get $figures sustained] * 1000.0 <= $sustained_max_mw}]
+            if {!$ok} { set passed 0 }
+            lappend verdicts [format "%s %s sustained: %s mW of standard cells, limit %.3f mW" \
+                [expr {$ok ? "PASS" : "FAIL"}] $corner [milliwatts [dict get $figures sustained]] $sustained_max_mw]
+            foreach name {sustained idle} {
+                set ok [expr {[dict get $spare_figures $name] * 1000.0 <= $spare_max_mw}]
+                if {!$ok} { set passed 0 }
+                lappend verdicts [format "%s %s %s: %.4f mW of spare cells, limit %.3f mW" \
+                    [expr {$ok ? "PASS" : "FAIL"}] $corner $name [expr {[dict get $spare_figures $name] * 1000.0}] \
+                    $spare_max_mw]
+            }
         }
         set ratio [expr {100.0 * [dict get $figures idle] / [dict get $figures sustained]}]
         set ok [expr {$ratio <= $limit_pct}]
@@ -572,6 +597,8 @@ foreach case $cases {
             dict set overrides scope $value
         } elseif {[regexp {^(sustained|idle)\s+(test|start|end)\s+(\S+)$} $line -> measurement key value]} {
             dict set overrides "$measurement $key" $value
+        } elseif {[regexp {^(sustained_max_mw|spare_max_mw)\s+(\S+)$} $line -> key value]} {
+            dict set overrides $key $value
         } else {
             stop "unparsed line '$line' in $case"
         }

@@ -185,7 +185,9 @@ set ranked {}
 dict for {name value} $power {
     set reference [dict get $references $name]
     if {$reference eq $macro_master} continue
-    if {[dict exists $part $name]} {
+    if {[string match spare_* $name]} {
+        set group "spare cells"
+    } elseif {[dict exists $part $name]} {
         set group [dict get $part $name]
     } elseif {[regexp {^SDF} $reference]} {
         set group "flops off the clock tree"

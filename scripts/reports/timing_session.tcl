@@ -36,7 +36,7 @@ if {$mode eq "shift"} {
     unset_case_analysis [get_ports scan_en]
     set scan_enables {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[string match SDFH* [[$inst getMaster] getName]]} {
+        if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
             lappend scan_enables [get_pins "[$inst getName]/SE"]
         }
     }
