@@ -200,15 +200,19 @@ signoff-early: $(OUT_DIR)/5_scan.odb
 # each runs whatever the others give, and any failure fails the target
 # SIGNOFF_ARGS=--record writes runs/signoff.csv after a change that moves the figures
 SIGNOFF_ARGS ?=
+# The views come first, since sign-off compares the committed ones with them.
 signoff: $(OUT_DIR)/8_final.gds
-	signoff run signoff/lpm.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); status=$$?; \
+	status=0; $(MAKE) views || status=1; \
+	signoff run signoff/lpm.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) floorplan-check CHECK_DB=$(OUT_DIR)/8_final.odb || status=1; \
 	$(MAKE) fourstate || status=1; \
 	$(MAKE) scan-shift || status=1; \
 	$(MAKE) idle-power || status=1; \
-	$(MAKE) views || status=1; \
 	$(MAKE) reports || status=1; \
 	$(MAKE) hold-buffers STAGE=8_final HOLD_BUFFERS_MAX=2500 || status=1; \
+	$(MAKE) spares STAGE=8_final || status=1; \
+	$(MAKE) layout-audit || status=1; \
+	$(MAKE) fingerprint-check || status=1; \
 	exit $$status
 
 # ------------------------------------------------------------------
@@ -238,7 +242,7 @@ image-window: $(OUT_DIR)/8_final.odb flow/image.py
 
 # The flow through placement, then its checks side by side, two threads each
 CHECKS := place-check floorplan-check floorplan-check-bad place-check-bad signoff-early place-reports \
-          route-fix-bad
+          route-fix-bad spares-bad
 
 ci-flow: flow scan
 	$(MAKE) -j 5 FLOW_THREADS=2 SIGNOFF_JOBS=6 $(CHECKS)
@@ -508,3 +512,10 @@ hold-shift:
 
 hold-shift-bad:
 	env HOLD_SHIFT_DIR=$(HOLD_SHIFT_DIR) tclsh scripts/hold_shift/hold_shift.tcl -bad $(GRT) $(ROUTE)
+
+# ------------------------------------------------------------------
+# Spare cells, base-layer fingerprint, layout audit and ECO
+# ------------------------------------------------------------------
+
+include scripts/spares/spares.mk
+include eco/eco.mk

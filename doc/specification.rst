@@ -931,16 +931,20 @@ register file, its own group and the base mix of the groups around it.
 Type     Register file  Whole block  Group beside the register
          alone          cone         file
 =======  =============  ===========  ==========================
-nand3    6              8            8
-and2     2              5            5
-nor3     2              5            5
-nor2     5              0            5
-nand2    2              4            4
-inv      4              2            4
-or2      0              2            2
+nand3    3              8            8
+and2     3              5            5
+nor3     4              5            5
+nor2     2              0            5
+nand2    4              4            4
+inv      3              2            4
+or2      2              2            2
 aoi22    0              0            2
 oai22    0              0            2
 =======  =============  ===========  ==========================
+
+ABC's split of the register file's 21 gates by type shifts with the structure
+it starts from, while the whole-block cone came out the same from every start.
+The whole-block cone fits the group beside the register file alone.
 
 11.2 Pattern
 ------------
@@ -965,8 +969,8 @@ where the group is ``g00`` to ``g21`` in the order above, or ``rf``.
 
 Every input of a spare is held low by the group's TIELO, so no input floats or
 goes straight to a rail. Outputs are left open. The flops' D, SI and SE are
-held low, and their clock pins join the gated clock net nearest to them
-before the clock tree is built, so that they are clocked only when that unit
+held low, and their clock pins join, before the clock tree is built, the
+gated clock net with the most registers within 10 um of them, so that they are clocked only when that unit
 is and add nothing in idle. A fix that needs state then connects only data
 pins.
 
@@ -975,7 +979,8 @@ constant and a fix that uses them will rewire D. The chain stitching and the
 chain check leave out ``spare_*`` by name. Every spare except the flops is
 dont_touch, so no repair resizes, moves or removes it. The flops are left
 free, because a dont_touch flop stops the clock tree builder, and the spare
-report checks that none of them was resized or removed.
+report checks that none of them was resized or removed. The clock tree's skew
+procedures leave them out, since they time nothing until a fix uses them.
 
 ``make spares`` reports the spares by type, their area and share of the
 standard-cell area, the largest distance from any row site to the nearest

@@ -419,6 +419,7 @@ proc gate_sinks {gate} {
             if {[$iterm getIoType] ne "INPUT"} continue
             set inst [$iterm getInst]
             if {[clock_gate $inst]} continue
+            if {[string match spare_* [$inst getName]]} continue
             if {[[$inst getMaster] isSequential]} { lappend sinks $inst; continue }
             foreach other [$inst getITerms] {
                 if {[$other getIoType] eq "OUTPUT"} { lappend queue [$other getNet] }
@@ -508,6 +509,8 @@ proc delay_early_leaves {window master file} {
         dict for {pin corners} $pins {
             set inst [[sta::sta_to_db_pin $pin] getInst]
             if {[[$inst getMaster] isBlock]} continue
+            # spare flops time nothing until a fix uses them
+            if {[string match spare_* [$inst getName]]} continue
             set latency [sta::time_sta_ui [dict get $corners SS]]
             set latest [expr {max($latest, $latency)}]
             dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $latency

@@ -23,18 +23,29 @@ foreach inst [[block] getInsts] {
 }
 if {![dict size $gated_sinks]} { fail "no clock gate drives a register" }
 
+# The net with the most sinks within 10 um, the nearest sink breaking a tie,
+# so that the tree puts the spare flop in a leaf cluster of its own area.
+# A net with one stray sink nearby put a flop on a leaf 58 ps later than
+# the rest of the clock at SS.
 proc nearest_gated_net {x y} {
     global gated_sinks
+    set radius [ord::microns_to_dbu 10.0]
     set best ""
+    set best_count -1
     set best_distance ""
     dict for {name sinks} $gated_sinks {
+        set count 0
+        set nearest ""
         foreach sink $sinks {
             lassign $sink sink_x sink_y
             set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
-            if {$best_distance eq "" || $distance < $best_distance} {
-                set best $name
-                set best_distance $distance
-            }
+            if {$distance <= $radius} { incr count }
+            if {$nearest eq "" || $distance < $nearest} { set nearest $distance }
+        }
+        if {$count > $best_count || ($count == $best_count && $nearest < $best_distance)} {
+            set best $name
+            set best_count $count
+            set best_distance $nearest
         }
     }
     return [[block] findNet $best]

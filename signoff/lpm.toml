@@ -150,7 +150,7 @@ load_ff   = 5
 
 # Release 1.1 takes out hold buffers that release 1.0 needed only for
 # its chain order and clock skew (48,760 cells, 8,222.7 um2 there). From
-# release 1.2 the block holds 442 spare cells of 47.60 um2, counted apart;
+# release 1.2 the block holds 442 spare cells of 47.604 um2, counted apart;
 # make spares checks both figures on the block. Taps and fill are not counted.
 [[goal]]
 figure = "placed_cells_without_spares"
@@ -163,7 +163,7 @@ max    = 43942
 
 [[goal]]
 figure = "cell_area_without_spares_um2"
-value  = "cell_area_um2 - 47.60"
+value  = "cell_area_um2 - 47.604"
 max    = 7850
 
 [[goal]]
