@@ -519,3 +519,6 @@ hold-shift-bad:
 
 include scripts/spares/spares.mk
 include eco/eco.mk
+include scripts/fingerprint/fingerprint.mk
+include eco/physical.mk
+include scripts/layout_audit/layout_audit.mk

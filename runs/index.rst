@@ -108,4 +108,11 @@ Run  Stage                                       WNS (ps)  TNS (ps)  Hold (ps)  
 55   make ci on a clean clone of 40d1607                                                                                    release11_signoff.rst
 56   signoff --release of release 1.1            +20.9     0         +5.3       0         0    7,768.4     37,021 / 42,654  release11_signoff.rst
 57   make signoff of release 1.1 (0b1dfa5)       +20.9     0         +5.3       0         0    7,768.4     37,021 / 42,654  release11_signoff.rst
+58   signoff --early on the first placed spares                                                                             release12.rst
+59   make signoff, 692f1c5, stopped at the tree                                                                             release12.rst
+60   make signoff, 0ff5d83, stopped in route     +21.3     --        +10.0      0              7,900.5     -- / 44,038      release12.rst
+61   clock tree trials on run 60's scan stage                                                                               release12.rst
+62   make scan, 0ff5d83                                                                                                     release12.rst
+63   clock tree trials, percentile leaf bound                                                                           release12.rst
 ===  ==========================================  ========  ========  =========  ========  ===  ==========  ===============  ======================
+

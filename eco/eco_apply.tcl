@@ -1,0 +1,472 @@
+# ------------------------------------------------------------------
+# eco_apply.tcl   Change list of the ECO onto free spare cells
+# ------------------------------------------------------------------
+
+source [file join [file dirname [info script]] .. flow common.tcl]
+source [file join [file dirname [info script]] eco_lib.tcl]
+
+set eco_dir     $::env(ECO_DIR)
+set start       $::env(ECO_START)
+set change_file $::env(ECO_CHANGES)
+set reach       $::env(ECO_REACH)
+set hold_margin $::env(ECO_HOLD_MARGIN)
+
+set spare_masters {
+    inv    INVx2
+    buf    BUFx2
+    buf4   BUFx4
+    delay  HB1xp67
+    nand2  NAND2xp5
+    nor2   NOR2xp33
+    and2   AND2x2
+    or2    OR2x2
+    xor2   XOR2xp5
+    xnor2  XNOR2xp5
+    aoi22  AOI22xp5
+    oai22  OAI22xp5
+    nand3  NAND3xp33
+    nor3   NOR3xp33
+    flop   SDFHx1
+    tiehi  TIEHIx1
+    tielo  TIELOx1
+}
+set added_kinds [lrange [dict keys $spare_masters] 0 end-2]
+
+read_db $start
+set micron [[block] getDbUnitsPerMicron]
+
+proc um {value} { return [expr {double($value) / $::micron}] }
+
+proc centre {box} {
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# every cell as it stands, to show at the end that none moved or changed
+proc placement_snapshot {} {
+    set lines {}
+    foreach inst [[block] getInsts] {
+        lappend lines [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] \
+            [$inst getOrient] [$inst getPlacementStatus]]
+    }
+    return [lsort $lines]
+}
+set snapshot [placement_snapshot]
+
+# ------------------------------------------------------------------
+# Change list
+# ------------------------------------------------------------------
+
+set adds     {}
+set connects {}
+set rewires  {}
+set number   0
+foreach line [split [read_file_text $change_file] \n] {
+    incr number
+    set line [string trim [regsub {#.*$} $line {}]]
+    if {$line eq ""} continue
+    set words [regexp -all -inline {\S+} $line]
+    set verb [lindex $words 0]
+    if {$verb in {resize size swap move place unplace replace remove delete}} {
+        fail "line $number: '$verb' would move, resize or remove a cell, and this ECO changes only wires and vias"
+    }
+    switch -- $verb {
+        add {
+            if {[llength $words] != 3} { fail "line $number: unparsed '$line'" }
+            lassign $words - cell kind
+            if {$kind ni $added_kinds} { fail "line $number: unknown kind '$kind' (kinds: [join $added_kinds {, }])" }
+            set existing [[block] findInst $cell]
+            if {$existing ne "NULL"} {
+                fail "line $number: add names the existing cell $cell ([[$existing getMaster] getName]), which\
+                    would change its master or place; a new gate takes a new name and a free spare"
+            }
+            if {[dict exists $adds $cell]} { fail "line $number: $cell is added twice" }
+            dict set adds $cell [list $kind $number]
+        }
+        connect {
+            if {[llength $words] != 4} { fail "line $number: unparsed '$line'" }
+            lappend connects [lrange $words 1 end] $number
+        }
+        rewire {
+            if {[llength $words] != 4} { fail "line $number: unparsed '$line'" }
+            lappend rewires [lrange $words 1 end] $number
+        }
+        default { fail "line $number: unparsed '$line'" }
+    }
+}
+if {![dict size $adds] && ![llength $rewires]} { fail "$change_file holds no change" }
+
+# A net reference as new NAME, or the existing net of a register's QN or
+# of a port.
+proc resolve_net {reference number} {
+    if {[regexp {^new:([A-Za-z0-9_]+)$} $reference -> name]} { return [list new $name] }
+    if {[regexp {^q:(.+)$} $reference -> name]} {
+        set inst [[block] findInst $name]
+        if {$inst eq "NULL"} { fail "line $number: no register $name" }
+        set iterm [$inst findITerm QN]
+        if {$iterm eq "NULL"} { fail "line $number: $name ([[$inst getMaster] getName]) has no QN pin" }
+        if {[$iterm getNet] eq "NULL"} { fail "line $number: QN of $name is open" }
+        return [list net [$iterm getNet] [$inst getBBox]]
+    }
+    if {[regexp {^port:(.+)$} $reference -> name]} {
+        set bterm [[block] findBTerm $name]
+        if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} { fail "line $number: no connected port $name" }
+        return [list net [$bterm getNet] [$bterm getBBox]]
+    }
+    fail "line $number: unparsed net '$reference'"
+}
+
+# ------------------------------------------------------------------
+# Spares
+# ------------------------------------------------------------------
+
+proc is_power {iterm} { return [expr {[[$iterm getMTerm] getSigType] in {POWER GROUND}}] }
+
+# A spare is free while each input but a flop's clock is on its group's
+# tie net and each output is open.
+proc spare_free {inst group} {
+    set low [[block] findNet spare_${group}_low]
+    foreach iterm [$inst getITerms] {
+        if {[is_power $iterm]} continue
+        set net [$iterm getNet]
+        if {[$iterm getIoType] eq "OUTPUT"} {
+            if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { return 0 }
+        } elseif {[[$iterm getMTerm] getSigType] ne "CLOCK" && ($low eq "NULL" || $net ne $low)} {
+            return 0
+        }
+    }
+    return 1
+}
+
+set spares {}
+foreach inst [[block] getInsts] {
+    if {![regexp {^spare_(g\d\d|rf)_([a-z]+\d*)(?:_\d+)?$} [$inst getName] -> group type]} continue
+    set kind [regsub {^flop\d$} $type flop]
+    if {![dict exists $spare_masters $kind]} { fail "spare [$inst getName] is of no known kind" }
+    set master [$inst getMaster]
+    if {[$master getName] ne "[dict get $spare_masters $kind]_ASAP7_75t_L"} {
+        fail "spare [$inst getName] is [$master getName], not the $kind master"
+    }
+    if {$kind in {tiehi tielo}} continue
+    dict lappend spares $kind [list $inst $group [spare_free $inst $group]]
+}
+if {![dict size $spares]} { fail "$start holds no spare cell" }
+
+# the register file's middle, for gates that reach no existing pin
+set register_sum {0 0 0}
+foreach inst [[block] getInsts] {
+    if {![string match u_regs.* [$inst getName]]} continue
+    lassign [centre [$inst getBBox]] x y
+    set register_sum [list [expr {[lindex $register_sum 0] + $x}] [expr {[lindex $register_sum 1] + $y}] \
+        [expr {[lindex $register_sum 2] + 1}]]
+}
+if {![lindex $register_sum 2]} { fail "no cell of the register file u_regs" }
+set register_file [list [expr {[lindex $register_sum 0] / [lindex $register_sum 2]}] \
+    [expr {[lindex $register_sum 1] / [lindex $register_sum 2]}]]
+
+# ------------------------------------------------------------------
+# Connections by gate
+# ------------------------------------------------------------------
+
+set gate_pins {}
+foreach {item number} $connects {
+    lassign $item cell pin reference
+    if {![dict exists $adds $cell]} { fail "line $number: connect names $cell, which no add line gives" }
+    set kind [lindex [dict get $adds $cell] 0]
+    set master [[ord::get_db] findMaster [dict get $spare_masters $kind]_ASAP7_75t_L]
+    set mterm [$master findMTerm $pin]
+    if {$mterm eq "NULL" || [$mterm getSigType] in {POWER GROUND}} { fail "line $number: a $kind has no pin $pin" }
+    if {[$mterm getSigType] eq "CLOCK"} { fail "line $number: the clock pin of a spare flop stays on its clock tree" }
+    if {[dict exists $gate_pins $cell $pin]} { fail "line $number: pin $pin of $cell is connected twice" }
+    set net [resolve_net $reference $number]
+    set output [expr {[$mterm getIoType] eq "OUTPUT"}]
+    if {$output && [lindex $net 0] ne "new"} {
+        fail "line $number: output $cell/$pin would drive the existing net of $reference"
+    }
+    dict set gate_pins $cell $pin [list $net $output $number]
+}
+
+# the driver and loads of each new net
+set new_nets {}
+dict for {cell pins} $gate_pins {
+    dict for {pin value} $pins {
+        lassign $value net output number
+        if {[lindex $net 0] ne "new"} continue
+        set name [lindex $net 1]
+        if {$output} {
+            if {[dict exists $new_nets $name driver]} { fail "line $number: new:$name has two drivers" }
+            dict set new_nets $name driver [list $cell $pin]
+        } else {
+            dict lappend new_nets $name gates [list $cell $pin]
+        }
+    }
+}
+foreach {item number} $rewires {
+    lassign $item name pin reference
+    set net [resolve_net $reference $number]
+    if {[lindex $net 0] eq "new"} { dict lappend new_nets [lindex $net 1] pins [list $name $pin] }
+}
+dict for {name parts} $new_nets {
+    if {![dict exists $parts driver]} { fail "new:$name has no driver among the added gates" }
+    if {![dict exists $parts gates] && ![dict exists $parts pins]} { fail "new:$name drives nothing" }
+}
+dict for {cell value} $adds {
+    set driving 0
+    if {[dict exists $gate_pins $cell]} {
+        dict for {pin pin_value} [dict get $gate_pins $cell] { if {[lindex $pin_value 1]} { set driving 1 } }
+    }
+    if {!$driving} { fail "line [lindex $value 1]: $cell drives nothing" }
+}
+
+# ------------------------------------------------------------------
+# Choice of spares
+# ------------------------------------------------------------------
+
+# Points a gate should sit near: the existing cells and ports on its
+# nets, and the gates already given a spare.
+proc gate_points {cell chosen} {
+    global gate_pins new_nets
+    set points {}
+    if {![dict exists $gate_pins $cell]} { return {} }
+    dict for {pin value} [dict get $gate_pins $cell] {
+        set net [lindex $value 0]
+        if {[lindex $net 0] eq "net"} {
+            lappend points [centre [lindex $net 2]]
+            continue
+        }
+        set parts [dict get $new_nets [lindex $net 1]]
+        foreach key {driver gates} {
+            if {![dict exists $parts $key]} continue
+            set others [expr {$key eq "driver" ? [list [dict get $parts $key]] : [dict get $parts $key]}]
+            foreach other $others {
+                set other_cell [lindex $other 0]
+                if {$other_cell ne $cell && [dict exists $chosen $other_cell]} {
+                    lappend points [centre [[lindex [dict get $chosen $other_cell] 0] getBBox]]
+                }
+            }
+        }
+        if {[dict exists $parts pins]} {
+            foreach other [dict get $parts pins] {
+                set inst [[block] findInst [lindex $other 0]]
+                if {$inst ne "NULL"} { lappend points [centre [$inst getBBox]] }
+            }
+        }
+    }
+    return $points
+}
+
+# nearest free spare of a kind to a point, by the Manhattan distance
+# between the point and the spare's middle, within the reach
+proc nearest_spare {kind point cell number} {
+    global spares taken reach
+    lassign $point x y
+    set best {}
+    if {[dict exists $spares $kind]} {
+        foreach spare [dict get $spares $kind] {
+            lassign $spare inst group free
+            if {!$free || [dict exists $taken [$inst getName]]} continue
+            lassign [centre [$inst getBBox]] sx sy
+            set distance [um [expr {abs($sx - $x) + abs($sy - $y)}]]
+            if {![llength $best] || $distance < [lindex $best 1]} { set best [list $inst $distance] }
+        }
+    }
+    set where [format "(%.2f, %.2f)" [um $x] [um $y]]
+    if {![llength $best]} { fail "line $number: no free $kind spare left in the block for $cell" }
+    if {[lindex $best 1] > $reach} {
+        fail [format "line %d: no free %s spare within %.0f um of %s for %s; the nearest, %s, is %.1f um away" \
+            $number $kind $reach $where $cell [[lindex $best 0] getName] [lindex $best 1]]
+    }
+    return [list {*}$best $where]
+}
+
+set chosen {}
+set taken {}
+set waiting [dict keys $adds]
+while {[llength $waiting]} {
+    set placed 0
+    foreach cell $waiting {
+        set points [gate_points $cell $chosen]
+        if {![llength $points]} continue
+        set x [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points]}]
+        lassign [dict get $adds $cell] kind number
+        dict set chosen $cell [nearest_spare $kind [list $x $y] $cell $number]
+        dict set taken [[lindex [dict get $chosen $cell] 0] getName] 1
+        set waiting [lsearch -all -inline -not -exact $waiting $cell]
+        set placed 1
+        break
+    }
+    if {$placed} continue
+    # a gate with nothing placed around it goes beside the register file
+    set cell [lindex $waiting 0]
+    lassign [dict get $adds $cell] kind number
+    dict set chosen $cell [nearest_spare $kind $register_file $cell $number]
+    dict set taken [[lindex [dict get $chosen $cell] 0] getName] 1
+    set waiting [lrange $waiting 1 end]
+}
+
+# ------------------------------------------------------------------
+# Connections
+# ------------------------------------------------------------------
+
+set touched {}
+proc touch {net reason} {
+    global touched
+    if {$net eq "NULL" || [$net isSpecial]} return
+    if {![dict exists $touched [$net getName]]} { dict set touched [$net getName] [list $net $reason] }
+}
+
+# A dont_touch cell refuses new connections, so a spare's flag is
+# lifted for its pins and set again after.
+proc move_pin {iterm net} {
+    set inst [$iterm getInst]
+    set held [$inst isDoNotTouch]
+    if {$held} { $inst setDoNotTouch 0 }
+    if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
+    $iterm connect $net
+    if {$held} { $inst setDoNotTouch 1 }
+}
+
+set nets_created {}
+proc eco_net {name} {
+    global nets_created
+    if {[dict exists $nets_created $name]} { return [dict get $nets_created $name] }
+    if {[[block] findNet eco_$name] ne "NULL"} { fail "net eco_$name exists already" }
+    set net [odb::dbNet_create [block] eco_$name]
+    $net setSigType SIGNAL
+    dict set nets_created $name $net
+    return $net
+}
+
+proc net_of {resolved} {
+    if {[lindex $resolved 0] eq "new"} { return [eco_net [lindex $resolved 1]] }
+    return [lindex $resolved 1]
+}
+
+set tied {}
+dict for {cell value} $chosen {
+    set inst [lindex $value 0]
+    dict for {pin pin_value} [dict get $gate_pins $cell] {
+        lassign $pin_value resolved output
+        set iterm [$inst findITerm $pin]
+        touch [$iterm getNet] tie
+        set net [net_of $resolved]
+        move_pin $iterm $net
+        touch $net [expr {[lindex $resolved 0] eq "new" ? "new" : "load"}]
+    }
+    foreach iterm [$inst getITerms] {
+        if {[is_power $iterm] || [$iterm getIoType] ne "INPUT" || [[$iterm getMTerm] getSigType] eq "CLOCK"} continue
+        if {[dict exists $gate_pins $cell [[$iterm getMTerm] getName]]} continue
+        lappend tied "$cell [$inst getName]/[[$iterm getMTerm] getName]"
+    }
+}
+
+foreach {item number} $rewires {
+    lassign $item name pin reference
+    set inst [[block] findInst $name]
+    if {$inst eq "NULL"} { fail "line $number: no instance $name" }
+    if {[string match spare_* $name]} { fail "line $number: $name is a spare; add a gate of its kind instead" }
+    if {[$inst isDoNotTouch]} { fail "line $number: $name is dont_touch" }
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} { fail "line $number: $name ([[$inst getMaster] getName]) has no pin $pin" }
+    if {[$iterm getIoType] ne "INPUT" || [is_power $iterm]} { fail "line $number: rewire moves inputs only, not $name/$pin" }
+    touch [$iterm getNet] rewired
+    set net [net_of [resolve_net $reference $number]]
+    move_pin $iterm $net
+    touch $net [expr {[string match new:* $reference] ? "new" : "load"}]
+}
+
+# ------------------------------------------------------------------
+# Hold on the new nets
+# ------------------------------------------------------------------
+
+# Hold at FF on the placement estimate of the new nets. A load whose
+# path misses the margin gets a free spare delay cell ahead of it, one
+# round only; the routed timing of eco-timing is the judge.
+set hold_lines {}
+set delays 0
+if {$hold_margin ne "off"} {
+    read_libraries {FF}
+    set ::clock_tree_built 1
+    read_constraints constraints/lpm_func.sdc 0
+    estimate_parasitics -placement
+    set misses {}
+    dict for {name net} $nets_created {
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} continue
+            set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            set slack [get_property $pin slack_min]
+            if {$slack eq "" || $slack > 1e9} continue
+            lappend hold_lines [format "%-44s %-8s %8.1f" [get_full_name $pin] [$net getName] $slack]
+            if {$slack < $hold_margin} { lappend misses $iterm $net $slack }
+        }
+    }
+    foreach {iterm net slack} $misses {
+        set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        set cell hold_$delays
+        dict set adds $cell [list delay 0]
+        set spare [nearest_spare delay [centre [[$iterm getInst] getBBox]] $cell 0]
+        dict set chosen $cell $spare
+        dict set taken [[lindex $spare 0] getName] 1
+        set inst [lindex $spare 0]
+        set input [$inst findITerm A]
+        touch [$input getNet] tie
+        move_pin $input $net
+        set delayed [eco_net [$net getName]_hold$delays]
+        move_pin [$inst findITerm Y] $delayed
+        move_pin $iterm $delayed
+        touch $delayed new
+        lappend hold_lines [format "%-44s delay %s ahead of it, %.1f ps before" $name [$inst getName] $slack]
+        incr delays
+    }
+    if {$delays} {
+        estimate_parasitics -placement
+        foreach {iterm net slack} $misses {
+            set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            lappend hold_lines [format "%-44s %8.1f ps after" [get_full_name $pin] [get_property $pin slack_min]]
+        }
+    }
+}
+
+# ------------------------------------------------------------------
+# Checks and results
+# ------------------------------------------------------------------
+
+if {[placement_snapshot] ne $snapshot} { fail "a cell moved or changed its master while the ECO was applied" }
+dict for {name parts} $nets_created {
+    set drivers 0
+    foreach iterm [$parts getITerms] { if {[$iterm getIoType] eq "OUTPUT"} { incr drivers } }
+    if {$drivers != 1} { fail "[$parts getName] has $drivers drivers" }
+}
+
+# the ECO's nets are routed again from nothing
+dict for {name value} $touched {
+    set wire [[lindex $value 0] getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+
+file mkdir $eco_dir
+write_db $eco_dir/9_eco_patched.odb.tmp
+file rename -force $eco_dir/9_eco_patched.odb.tmp $eco_dir/9_eco_patched.odb
+write_def $eco_dir/9_eco_patched.def
+write_file_text $eco_dir/eco_nets.txt "[join [dict values [dict map {name value} $touched {
+    list $name [lindex $value 1]
+}]] \n]\n"
+
+set lines [list "Spares taken by the ECO, nearest free one of the kind to the middle of the pins each\
+    gate connects to, within $reach um." ""]
+lappend lines [format "%-16s %-6s %-22s %-22s %8s  %s" gate kind spare master "dist um" "near"]
+dict for {cell value} $chosen {
+    lassign $value inst distance where
+    lappend lines [format "%-16s %-6s %-22s %-22s %8.1f  %s" $cell [lindex [dict get $adds $cell] 0] \
+        [$inst getName] [[$inst getMaster] getName] $distance $where]
+}
+lappend lines "" "Inputs of the taken spares left on their tie net:" ""
+lappend lines {*}[expr {[llength $tied] ? $tied : [list none]}]
+lappend lines "" "Nets of the ECO, routed again: [dict size $touched]." ""
+dict for {name value} $touched { lappend lines [format "%-52s %s" $name [lindex $value 1]] }
+lappend lines "" [expr {$hold_margin eq "off" ? "Hold pass: not run." :
+    "Hold pass at FF on placement estimates, margin $hold_margin ps: $delays delay cells added."}]
+if {[llength $hold_lines]} { lappend lines "" {*}$hold_lines }
+lappend lines "" "Every cell keeps its master, place, orientation and status."
+write_file_text $eco_dir/eco_apply.txt "[join $lines \n]\n"
+puts [join $lines \n]

@@ -1,0 +1,126 @@
+.. ------------------------------------------------------------------
+.. release12.rst   Release 1.2: spare cells and the clock tree
+.. ------------------------------------------------------------------
+
+=========================================
+Release 1.2: Spare Cells, the Clock Tree
+=========================================
+
+Release 1.2 adds 442 spare cells in 23 groups (specification, section 11)
+and gives ECC_LOCATION a clock gate of its own (specification, section 7.1)
+on the RTL and constraints of release 1.1. This record covers runs 58 to
+63. No block of release 1.2 has been routed to the end, so nothing in it
+is signed off.
+
+1. Spares on the First Placed Database (Run 58)
+================================================
+
+`make signoff-early` on the first placed database with spares (commit
+692f1c5) gave SIGNOFF PARTIAL with 5 checks passed (lock, placement,
+exceptions, constrained, sdc) and no failure. The spare report of that
+database:
+
+=======================================  ===========
+Figure                                   Value
+=======================================  ===========
+Spare cells, 23 groups                   442
+Spare area                               47.604 um2
+Share of the standard-cell area          0.66%
+Other cells / their area                 38,177 / 7,197.5 um2
+Largest distance to a spare of a type    19.710 um
+=======================================  ===========
+
+The placed database was byte-identical between the main build and a clean
+clone, at the pinned thread counts.
+
+2. A Late Spare Flop (Run 59)
+=============================
+
+The first full run on 692f1c5 was stopped at the clock tree stage. The
+leaf procedure, which delays early leaf drivers towards the latest
+register, added 1,887 buffers, because one spare flop on a distant gated
+net was 110 ps later than every other register. Commit 0ff5d83 puts each
+spare flop on the gated clock net with the most registers within 10 um,
+and the tree's skew procedures leave spare flops out.
+
+3. Run A on 0ff5d83 (Run 60)
+============================
+
+`make signoff SIGNOFF_ARGS=--record` on a clean clone of 0ff5d83 from an
+empty build folder reached the flow's ECO stage and was then stopped by
+the end of the session, so it has no final database and no sign-off. Its
+figures against release 1.1:
+
+===================================  ==============  ==================
+Figure                               Run 60          Release 1.1 (run 54)
+===================================  ==============  ==================
+Cells after the tree                 42,691          41,311
+Hold buffers after the tree          1,843           1,309
+Leaf skew buffers                    602             9
+core_clk mean arrival, SS            431 ps          344 ps
+Cells at global route, no spares     43,596          --
+Area at global route, no spares      7,852.9 um2     --
+Hold buffers at global route         2,893           --
+Setup / hold FF at global route      +21.3 / +10.0   --
+Router markers, after the reroute    2, then 0       1, then 0
+===================================  ==============  ==================
+
+Three goals of release 1.2 are missed at global route: cells other than
+spares (43,596 against 43,500), their area (7,852.9 against 7,850 um2) and
+hold buffers (2,893 against 2,500). The hold buffers lie on register data
+(1,982 against run 49's 1,647), SRAM pins (670 against 445) and logic
+gates (186 against 37).
+
+The gate-level tree of core_clk (clock gates and SRAMs, 230 sinks, one
+more gate than release 1.1) is 5 buffers deep on both sides against 3 to 4
+in every build of release 1.1, with 73 buffers against 68, and its sink
+region is 104.6 against 96.6 units high. A build of the release 1.2 RTL
+without spares had the same depth, a mean arrival of 413 ps, 1,868 hold
+buffers after the tree and 108 leaf buffers. The deeper tree therefore
+comes from the RTL and placement change, and the spares add about 500 leaf
+buffers through the latest-register bound of the leaf procedure. Moving
+clock gates out of the pin channels did not change the sink region.
+
+4. Clock Tree Trials (Runs 61 and 63)
+=====================================
+
+Run 61 built the tree again on run 60's scan stage with three threads.
+Run 63 built it on the scan stage of this session's build (commit 0ff5d83,
+`make scan`) with four threads a trial. In run 63 the leaf procedure's
+bound was taken from a percentile of the register arrivals at SS in place
+of the latest register, so that the last 1% or 3% of registers no longer
+set it. Figures after the tree stage:
+
+==============================================  =====  ========  ========  =================
+Trial                                           Depth  Leaf      Hold      Cells / area
+                                                       buffers   buffers   (um2)
+==============================================  =====  ========  ========  =================
+Run 60, as committed                            5-5    602       1,843     42,691
+Run 61, -macro_clustering_size 8                4-4    809       not read  --
+Run 61, -macro_clustering_max_diameter 100      5-5    1,915     not read  --
+Run 63 t1, bound at the 99th percentile         5-5    19        1,965     42,229 / 7,748.6
+Run 63 t2, percentile 99, macro clusters of 8   --     469       2,372     43,075 / 7,804.1
+Run 63 t3, bound at the 97th percentile         5-5    4         1,963     42,212 / 7,747.4
+==============================================  =====  ========  ========  =================
+
+The percentile bound removes the leaf buffers and 460 cells, which would
+bring cells and area under their goals, but hold repair after the tree
+then adds 120 more hold buffers, so that the hold-buffer goal moves
+further away. Smaller macro clusters make the tree shallower but add leaf
+and hold buffers. None of the trials was taken to global route, and the
+flow is unchanged. The depth of the t1 and t3 trees was not read from
+their logs and is given as that of the committed procedure, which is not
+changed by the bound.
+
+5. Open
+=======
+
+- The clock tree of release 1.2 is deeper than that of release 1.1, and
+  the cells, area and hold-buffer goals are missed at global route (run
+  60). The trials above are the second and third attempts at the tree; a
+  trial that moves the SRAMs' clock pins off the gate-level tree has not
+  been run.
+- No block of release 1.2 is routed to the end. The spare report on a
+  routed block, `make idle-power` with spares, the ECO trial, the
+  fingerprint of a release block, the layout audit, the views under
+  `[[rebuilt]]` and the release runs are all open.

@@ -19,6 +19,15 @@ standard cells below.
 
 ## Status
 
+Release 1.2 (spare cells, metal-only ECO trial) is not yet signed off and
+no block of it is routed to the end. Its runs so far (58 to 63) and the
+goals that run 60 missed at global route (cells other than spares 43,596
+against 43,500, their area 7,852.9 against 7,850 um2, hold buffers 2,893
+against 2,500) are in runs/release12.rst. The fingerprint, layout audit
+and ECO physical scripts (scripts/fingerprint, scripts/layout_audit,
+eco/physical.mk) have not yet run on a routed block; eco/eco_timing.tcl,
+eco/eco_bad.tcl and signoff/lpm_eco.toml do not exist yet.
+
 Release 1.1 is the signed-off block. `make signoff SIGNOFF_ARGS=--record`
 from an empty build folder on a clean clone gave `SIGNOFF PASS lpm: 28
 passed`, and every project script passed (run 54). The clone began at
