@@ -657,8 +657,11 @@ branch, about 12 ps a level at SS. Clusters of 30 take a buffer level out of
 most gated subtrees. After the tree, each gate whose registers are more than
 10 ps ahead of the mean at any corner gets buffers ahead of its clock pin,
 one buffer's delay at SS being about 22 ps. Then each leaf driver whose
-registers all land more than 45 ps ahead of the latest register at SS gets a
-buffer ahead of its input, aiming at a register skew of 50 ps at SS. The
+registers all land more than 45 ps ahead of the 97th percentile of register
+latency at SS gets a buffer ahead of its input, aiming at a register skew of
+50 ps at SS. The percentile keeps the latest few registers from setting the
+bound: with the latest register, 602 leaf drivers took a buffer in the first
+build of release 1.2, and 4 with the percentile (runs 60 and 63). The
 registers on port paths are then held within 40 ps of the mean at every
 corner, against the 50 ps limit, with the same latency measure as the port
 budgets (midway between early and late, each corner against its own mean).
@@ -811,6 +814,11 @@ buffers on the same tree, 2,987 in all against the 2,500 of section 9 (run
 53). The margin stays at 15 ps, because the swaps below meet the few register
 endpoints that routing takes under it. Hold on that routed block was +4.5 ps
 at FF before the swaps (run 49).
+
+Hold repair may use the HB delay cells (HB1xp67 to HB4xp67), which the
+kit's flow bars with the other xp cells, and no other repair may. On the
+same placement, hold repair with delay cells left 1,650 hold cells at global
+route against 3,161 with buffers alone (run 65).
 
 After routing, misses are met on the extracted parasitics by swaps between
 threshold flavours, which keep each cell's footprint, pins and wires: a

@@ -52,6 +52,15 @@ proc placement_snapshot {} {
 }
 set snapshot [placement_snapshot]
 
+# The database keeps the netlist's bus brackets escaped in a cell's name
+# (u_axi.xfer_addr\[5\]$_DFF_P_), so a name from the change list is
+# looked up as written and then escaped.
+proc find_instance {name} {
+    set inst [[block] findInst $name]
+    if {$inst eq "NULL"} { set inst [[block] findInst [string map [list "\[" "\\\[" "\]" "\\\]"] $name]] }
+    return $inst
+}
+
 # ------------------------------------------------------------------
 # Change list
 # ------------------------------------------------------------------
@@ -74,7 +83,7 @@ foreach line [split [read_file_text $change_file] \n] {
             if {[llength $words] != 3} { fail "line $number: unparsed '$line'" }
             lassign $words - cell kind
             if {$kind ni $added_kinds} { fail "line $number: unknown kind '$kind' (kinds: [join $added_kinds {, }])" }
-            set existing [[block] findInst $cell]
+            set existing [find_instance $cell]
             if {$existing ne "NULL"} {
                 fail "line $number: add names the existing cell $cell ([[$existing getMaster] getName]), which\
                     would change its master or place; a new gate takes a new name and a free spare"
@@ -100,7 +109,7 @@ if {![dict size $adds] && ![llength $rewires]} { fail "$change_file holds no cha
 proc resolve_net {reference number} {
     if {[regexp {^new:([A-Za-z0-9_]+)$} $reference -> name]} { return [list new $name] }
     if {[regexp {^q:(.+)$} $reference -> name]} {
-        set inst [[block] findInst $name]
+        set inst [find_instance $name]
         if {$inst eq "NULL"} { fail "line $number: no register $name" }
         set iterm [$inst findITerm QN]
         if {$iterm eq "NULL"} { fail "line $number: $name ([[$inst getMaster] getName]) has no QN pin" }
@@ -246,7 +255,7 @@ proc gate_points {cell chosen} {
         }
         if {[dict exists $parts pins]} {
             foreach other [dict get $parts pins] {
-                set inst [[block] findInst [lindex $other 0]]
+                set inst [find_instance [lindex $other 0]]
                 if {$inst ne "NULL"} { lappend points [centre [$inst getBBox]] }
             }
         }
@@ -270,10 +279,12 @@ proc nearest_spare {kind point cell number} {
         }
     }
     set where [format "(%.2f, %.2f)" [um $x] [um $y]]
-    if {![llength $best]} { fail "line $number: no free $kind spare left in the block for $cell" }
+    # delay cells of the hold pass have no line of their own
+    set origin [expr {$number ? "line $number" : "hold pass"}]
+    if {![llength $best]} { fail "$origin: no free $kind spare left in the block for $cell" }
     if {[lindex $best 1] > $reach} {
-        fail [format "line %d: no free %s spare within %.0f um of %s for %s; the nearest, %s, is %.1f um away" \
-            $number $kind $reach $where $cell [[lindex $best 0] getName] [lindex $best 1]]
+        fail [format "%s: no free %s spare within %.0f um of %s for %s; the nearest, %s, is %.1f um away" \
+            $origin $kind $reach $where $cell [[lindex $best 0] getName] [lindex $best 1]]
     }
     return [list {*}$best $where]
 }
@@ -315,15 +326,17 @@ proc touch {net reason} {
     if {![dict exists $touched [$net getName]]} { dict set touched [$net getName] [list $net $reason] }
 }
 
-# A dont_touch cell refuses new connections, so a spare's flag is
-# lifted for its pins and set again after.
+# A dont_touch cell or net refuses new connections, so the flags of the
+# spare and of the group's tie net are lifted for the move and set again.
 proc move_pin {iterm net} {
-    set inst [$iterm getInst]
-    set held [$inst isDoNotTouch]
-    if {$held} { $inst setDoNotTouch 0 }
+    set held {}
+    foreach object [list [$iterm getInst] [$iterm getNet] $net] {
+        if {$object ne "NULL" && [$object isDoNotTouch]} { lappend held $object }
+    }
+    foreach object $held { $object setDoNotTouch 0 }
     if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
     $iterm connect $net
-    if {$held} { $inst setDoNotTouch 1 }
+    foreach object $held { $object setDoNotTouch 1 }
 }
 
 set nets_created {}
@@ -362,7 +375,7 @@ dict for {cell value} $chosen {
 
 foreach {item number} $rewires {
     lassign $item name pin reference
-    set inst [[block] findInst $name]
+    set inst [find_instance $name]
     if {$inst eq "NULL"} { fail "line $number: no instance $name" }
     if {[string match spare_* $name]} { fail "line $number: $name is a spare; add a gate of its kind instead" }
     if {[$inst isDoNotTouch]} { fail "line $number: $name is dont_touch" }

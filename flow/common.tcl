@@ -56,6 +56,15 @@ proc set_cell_choices {} {
     set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQN* DFFHQx4* DFFL* ICG* SDFL* DHL* DLL*}
 }
 
+# The HB delay cells fall under the *xp* bar, but one of them holds a path
+# as long as several buffers. Hold repair alone may use them, so that no
+# other repair picks a delay cell as a driver.
+proc repair_hold {args} {
+    unset_dont_use {HB*xp67_ASAP7*}
+    repair_timing -hold {*}$args
+    set_dont_use {HB*xp67_ASAP7*}
+}
+
 # ------------------------------------------------------------------
 # Constraints and parasitics
 # ------------------------------------------------------------------
@@ -505,16 +514,20 @@ proc delay_early_leaves {window master file} {
         estimate_parasitics -placement
         lassign [::clock_arrival::measure core_clk] name pins means
         set leaves {}
-        set latest 0.0
+        set all_latencies {}
         dict for {pin corners} $pins {
             set inst [[sta::sta_to_db_pin $pin] getInst]
             if {[[$inst getMaster] isBlock]} continue
             # spare flops time nothing until a fix uses them
             if {[string match spare_* [$inst getName]]} continue
             set latency [sta::time_sta_ui [dict get $corners SS]]
-            set latest [expr {max($latest, $latency)}]
+            lappend all_latencies $latency
             dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $latency
         }
+        if {![llength $all_latencies]} { fail "no register arrival of core_clk" }
+        set all_latencies [lsort -real $all_latencies]
+        set rank [expr {min([llength $all_latencies] - 1, int($::cts(leaf_percentile) * [llength $all_latencies]))}]
+        set latest [lindex $all_latencies $rank]
         set bound [expr {$latest - $window}]
         set added 0
         dict for {leaf latencies} $leaves {

@@ -201,7 +201,7 @@ delay_early_port_registers $cts(port_skew_limit) $cts(skew_buffer) $report_dir/6
 
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $cts(setup_margin) -skip_pin_swap
-repair_timing -hold -hold_margin $cts(hold_margin) -max_buffer_percent $cts(hold_buffer_pct)
+repair_hold -hold_margin $cts(hold_margin) -max_buffer_percent $cts(hold_buffer_pct)
 detailed_placement
 check_placement -verbose
 global_connect

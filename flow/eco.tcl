@@ -290,7 +290,7 @@ if {$drv_misses} {
 set hold_worst [worst_hold]
 puts [format "eco: worst hold %.1f ps after the swaps" $hold_worst]
 if {$hold_worst < 0} {
-    repair_timing -hold -hold_margin $eco(hold_margin) -max_buffer_percent $eco(hold_buffers)
+    repair_hold -hold_margin $eco(hold_margin) -max_buffer_percent $eco(hold_buffers)
 }
 set port_buffers [buffer_direct_inputs $route(port_buffer)]
 

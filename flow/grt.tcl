@@ -122,13 +122,13 @@ puts [format "hold classes: %d chain heads, %d other scan inputs, %d SRAM pins, 
 set_false_path -hold -to $other_scan_inputs
 set_false_path -hold -to $register_pins
 set_false_path -hold -to $sram_pins
-repair_timing -hold -hold_margin $grt(hold_margin_head) -max_buffer_percent $cts(hold_buffer_pct)
+repair_hold -hold_margin $grt(hold_margin_head) -max_buffer_percent $cts(hold_buffer_pct)
 unset_path_exceptions -hold -to $sram_pins
-repair_timing -hold -hold_margin $grt(hold_margin_sram) -max_buffer_percent $cts(hold_buffer_pct)
+repair_hold -hold_margin $grt(hold_margin_sram) -max_buffer_percent $cts(hold_buffer_pct)
 unset_path_exceptions -hold -to $register_pins
-repair_timing -hold -hold_margin $grt(hold_margin_register) -max_buffer_percent $cts(hold_buffer_pct)
+repair_hold -hold_margin $grt(hold_margin_register) -max_buffer_percent $cts(hold_buffer_pct)
 unset_path_exceptions -hold -to $other_scan_inputs
-repair_timing -hold -hold_margin $grt(hold_margin_scan) -max_buffer_percent $cts(hold_buffer_pct)
+repair_hold -hold_margin $grt(hold_margin_scan) -max_buffer_percent $cts(hold_buffer_pct)
 
 global_route -start_incremental
 buffer_direct_inputs $route(port_buffer)

@@ -161,6 +161,8 @@ set cts(skew_buffer)       BUFx2_ASAP7_75t_L
 # 45 ps of the latest one at SS, against 50 ps of register skew
 set cts(gate_skew_limit)   10.0
 set cts(leaf_window)       45.0
+# the leaf window counts from this share of the registers, not the latest one
+set cts(leaf_percentile)   0.97
 
 # ------------------------------------------------------------------
 # Routing

@@ -113,6 +113,8 @@ Run  Stage                                       WNS (ps)  TNS (ps)  Hold (ps)  
 60   make signoff, 0ff5d83, stopped in route     +21.3     --        +10.0      0              7,900.5     -- / 44,038      release12.rst
 61   clock tree trials on run 60's scan stage                                                                               release12.rst
 62   make scan, 0ff5d83                                                                                                     release12.rst
-63   clock tree trials, percentile leaf bound                                                                           release12.rst
+63   clock tree trials, percentile leaf bound                                                                               release12.rst
+64   tree trials, SRAM clocks on register tree                                                                              release12.rst
+65   global route, delay cells for hold          +33.5     0         +10.0      0              7,840.9     -- / 42,473      release12.rst
 ===  ==========================================  ========  ========  =========  ========  ===  ==========  ===============  ======================
 

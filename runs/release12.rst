@@ -9,7 +9,7 @@ Release 1.2: Spare Cells, the Clock Tree
 Release 1.2 adds 442 spare cells in 23 groups (specification, section 11)
 and gives ECC_LOCATION a clock gate of its own (specification, section 7.1)
 on the RTL and constraints of release 1.1. This record covers runs 58 to
-63. No block of release 1.2 has been routed to the end, so nothing in it
+65. No block of release 1.2 has been routed to the end, so nothing in it
 is signed off.
 
 1. Spares on the First Placed Database (Run 58)
@@ -51,9 +51,9 @@ empty build folder reached the flow's ECO stage and was then stopped by
 the end of the session, so it has no final database and no sign-off. Its
 figures against release 1.1:
 
-===================================  ==============  ==================
+===================================  ==============  ====================
 Figure                               Run 60          Release 1.1 (run 54)
-===================================  ==============  ==================
+===================================  ==============  ====================
 Cells after the tree                 42,691          41,311
 Hold buffers after the tree          1,843           1,309
 Leaf skew buffers                    602             9
@@ -63,7 +63,7 @@ Area at global route, no spares      7,852.9 um2     --
 Hold buffers at global route         2,893           --
 Setup / hold FF at global route      +21.3 / +10.0   --
 Router markers, after the reroute    2, then 0       1, then 0
-===================================  ==============  ==================
+===================================  ==============  ====================
 
 Three goals of release 1.2 are missed at global route: cells other than
 spares (43,596 against 43,500), their area (7,852.9 against 7,850 um2) and
@@ -112,14 +112,84 @@ flow is unchanged. The depth of the t1 and t3 trees was not read from
 their logs and is given as that of the committed procedure, which is not
 changed by the bound.
 
-5. Open
+5. SRAM Clock Pins on the Register Tree (Run 64)
+================================================
+
+Run 64 built the tree three times on the scan stage of commit faf2297
+(`make scan`, eight threads). Each SRAM's clock pin was taken off the
+clock net before `clock_tree_synthesis` and given a BUFx4 driver of its
+own beside the pin after the tree was built, fed from the input net of
+the nearest leaf driver of ungated registers (trial A), or from one level
+above it (trial B, seven threads). The nearest such leaf driver lay 50 to
+69 um from each SRAM clock pin. Figures after the tree stage, with hold
+buffers by the kind of endpoint that they reach (`make hold-buffers
+STAGE=6_cts`) and by the cell that drives the first of each chain:
+
+=================================  =============  =============  =============
+Figure                             Committed      Trial A        Trial B
+=================================  =============  =============  =============
+Cells                              42,691         43,221         44,504
+Cell area (um2)                    7,782.6        7,813.9        7,908.1
+Leaf skew buffers                  602            843            926
+core_clk mean arrival, SS (ps)     431.4          400.7          420.2
+Hold buffers                       1,843          2,155          3,345
+... reaching register data         1,492          2,083          3,112
+... reaching SRAM pins             251            0              0
+... driven from SRAM read data     0              512            1,523
+Setup SS / hold FF (ps)            +18.4 / +9.9   +17.1 / +10.0  +2.1 / +9.5
+=================================  =============  =============  =============
+
+The committed figures repeat run 60 exactly. Taking the SRAMs off the
+gate-level tree makes it shallower (31 ps less mean arrival) and removes
+the hold buffers at the SRAM inputs, but the SRAMs are then clocked ahead
+of the registers that capture their read data. Their drivers tap the leaf
+net before the leaf procedure puts buffers ahead of the leaf drivers, so
+the registers move later and the SRAMs do not. The read data, 196 ps
+after the clock with the early derate of the SRAM view, then needs hold
+buffers at the registers. An SRAM clocked earlier also costs setup on its
+ce_in and we_in pins, which are within 21 ps of the setup margin with the
+committed tree. The trial was the third attempt at the tree, and the flow
+keeps the tree builder's placement of the SRAM clock pins.
+
+6. Delay Cells for Hold Repair (Run 65)
+=======================================
+
+The hold repair of every stage used BUFx2 alone, since the HB delay cells
+fall under the kit flow's bar on the xp cells. Run 65 frees HB1xp67 to
+HB4xp67 for the hold repair commands only, with the leaf procedure's bound
+taken at the 97th percentile of the register latencies at SS (section 4).
+Both builds start from the same placement (commit faf2297 with the new
+settings); the build without delay cells used seven threads, the other the
+pinned eight.
+
+======================================  =================  =================
+Figure                                  Percentile alone   With delay cells
+======================================  =================  =================
+Cells after the tree                    42,212             41,233
+Hold cells after the tree               1,963              984
+Setup SS / hold FF after the tree       +18.3 / +10.0      -3.8 / +9.2
+Cells at global route                   43,710             42,473
+... other than the 442 spares           43,268             42,031
+Area at global route, spares included   7,875.7 um2        7,840.9 um2
+... other than spares (47.6 um2)        7,828.1 um2        7,793.3 um2
+Hold cells at global route              3,161              1,650
+Setup SS / hold FF at global route      +33.4 / +10.1      +33.5 / +10.0
+======================================  =================  =================
+
+Hold repair picks HB4xp67 for all but one of its cells (983 of 984 after
+the tree). The hold cells fall by half, and the cell area by 35 um2 at
+global route. The
+setup miss of 3.8 ps after the tree is repaired at global route, whose
+margin is 40 ps. With delay cells, every goal of section 3 of the release
+that global route can show is met: cells other than spares 42,031 against
+43,500, their area 7,793.3 against 7,850 um2, and hold cells 1,650 against
+2,500. Global route has no overflow. The flow keeps both changes.
+
+7. Open
 =======
 
-- The clock tree of release 1.2 is deeper than that of release 1.1, and
-  the cells, area and hold-buffer goals are missed at global route (run
-  60). The trials above are the second and third attempts at the tree; a
-  trial that moves the SRAMs' clock pins off the gate-level tree has not
-  been run.
+- The block of run 65 is not yet routed; the goals above are met at
+  global route only.
 - No block of release 1.2 is routed to the end. The spare report on a
   routed block, `make idle-power` with spares, the ECO trial, the
   fingerprint of a release block, the layout audit, the views under
