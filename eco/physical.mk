@@ -11,7 +11,10 @@ ECO_START_SPEF  ?= $(basename $(ECO_START)).spef
 ECO_CHANGES     ?= $(ECO_DIR)/changes.txt
 # ECO_FINGERPRINT=0 skips the start's check, for a start of no release
 ECO_FINGERPRINT ?= 1
-ECO_REACH       ?= 40
+# The AXI decode gates sit by the bottom-edge flops near (110, 6) um, where one
+# spare group lies within 40 um, and the farthest spare the change takes at
+# 60 um is 54.5 um away on the placed block.
+ECO_REACH       ?= 60
 # hold margin in ps of the new nets at FF, or off
 ECO_HOLD_MARGIN ?= 10
 # the router gives the same result only at the same thread count

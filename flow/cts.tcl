@@ -82,6 +82,65 @@ foreach net [[block] getNets] {
 }
 puts "cts: $split_leaves leaf nets split"
 detailed_placement
+
+# A buffer of the tree that drives registers alone can stay at its branch
+# point, far from them: one drove 11 registers 45 um away, with 63 ps of
+# slew at their clock pins at TT (run 66). Such a driver moves to the mean
+# place of its registers, so that the long wire carries one load.
+set moved_drivers 0
+set reach [ord::microns_to_dbu $cts(driver_reach)]
+foreach inst [[block] getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} continue
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    set sinks {}
+    foreach iterm [[$output getNet] getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set sink [$iterm getInst]
+        if {[[$sink getMaster] isBlock] || [clock_gate $sink] || ![[$sink getMaster] isSequential]} {
+            set sinks {}
+            break
+        }
+        lappend sinks $sink
+    }
+    if {![llength $sinks]} continue
+    set x_sum 0
+    set y_sum 0
+    foreach sink $sinks {
+        lassign [$sink getLocation] x y
+        incr x_sum $x
+        incr y_sum $y
+    }
+    set x_mean [expr {$x_sum / [llength $sinks]}]
+    set y_mean [expr {$y_sum / [llength $sinks]}]
+    lassign [$inst getLocation] x y
+    if {abs($x - $x_mean) + abs($y - $y_mean) <= $reach} continue
+    $inst setLocation $x_mean $y_mean
+    incr moved_drivers
+}
+puts "cts: $moved_drivers register drivers moved to their registers"
+
+# The tree builder balances latency with chains of BUFx12 delay buffers
+# (96 on the block of run 66), which toggle in idle too and raised the idle
+# power over its limit. Those that drive a few clock pins and no SRAM take
+# the smaller delay master.
+set delay_master [[ord::get_db] findMaster $cts(delay_buffer)]
+set resized_delays 0
+foreach inst [[block] getInsts] {
+    if {![string match delaybuf_* [$inst getName]]} continue
+    set loads 0
+    set macro 0
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        incr loads
+        if {[[[$iterm getInst] getMaster] isBlock]} { set macro 1 }
+    }
+    if {$macro || $loads > $cts(delay_buffer_loads)} continue
+    $inst swapMaster $delay_master
+    incr resized_delays
+}
+puts "cts: $resized_delays delay buffers resized to $cts(delay_buffer)"
+detailed_placement
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------

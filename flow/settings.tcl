@@ -147,6 +147,11 @@ set cts(cluster_size)     30
 set cts(cluster_diameter) 50
 # leaf nets whose sinks span more (width plus height, um) get a second driver
 set cts(leaf_span)        70.0
+# tree buffers that drive registers alone stay within this of their mean (um)
+set cts(driver_reach)     20.0
+# delay buffers of the tree with at most this many loads and no SRAM
+set cts(delay_buffer)       BUFx4_ASAP7_75t_L
+set cts(delay_buffer_loads) 4
 set cts(setup_margin)     20
 set cts(hold_margin)      10
 set cts(hold_buffer_pct)  25
