@@ -661,7 +661,14 @@ registers all land more than 45 ps ahead of the 97th percentile of register
 latency at SS gets a buffer ahead of its input, aiming at a register skew of
 50 ps at SS. The percentile keeps the latest few registers from setting the
 bound: with the latest register, 602 leaf drivers took a buffer in the first
-build of release 1.2, and 4 with the percentile (runs 60 and 63). The
+build of release 1.2, and 4 with the percentile (runs 60 and 63).
+
+A tree buffer that drives registers alone is moved to the mean place of its
+registers when it lies more than 20 um from it, since one left at its branch
+point 45 um away gave 63 ps of clock pin slew at TT (run 66). The tree
+builder balances branches with chains of BUFx12 delay buffers, which toggle
+in idle too, so each of them with at most four loads and no SRAM takes the
+BUFx4 master, against the idle target of section 7.1 (run 66). The
 registers on port paths are then held within 40 ps of the mean at every
 corner, against the 50 ps limit, with the same latency measure as the port
 budgets (midway between early and late, each corner against its own mean).

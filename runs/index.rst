@@ -116,5 +116,6 @@ Run  Stage                                       WNS (ps)  TNS (ps)  Hold (ps)  
 63   clock tree trials, percentile leaf bound                                                                               release12.rst
 64   tree trials, SRAM clocks on register tree                                                                              release12.rst
 65   global route, delay cells for hold          +33.5     0         +10.0      0              7,840.9     -- / 42,473      release12.rst
+66   routed block of d04acaf, signoff fails      +10.0     0         +2.7       0         0    7,840.9     -- / 42,473      release12.rst
 ===  ==========================================  ========  ========  =========  ========  ===  ==========  ===============  ======================
 

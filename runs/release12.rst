@@ -9,7 +9,7 @@ Release 1.2: Spare Cells, the Clock Tree
 Release 1.2 adds 442 spare cells in 23 groups (specification, section 11)
 and gives ECC_LOCATION a clock gate of its own (specification, section 7.1)
 on the RTL and constraints of release 1.1. This record covers runs 58 to
-65. No block of release 1.2 has been routed to the end, so nothing in it
+66. No block of release 1.2 has been routed to the end, so nothing in it
 is signed off.
 
 1. Spares on the First Placed Database (Run 58)
@@ -185,11 +185,57 @@ that global route can show is met: cells other than spares 42,031 against
 43,500, their area 7,793.3 against 7,850 um2, and hold cells 1,650 against
 2,500. Global route has no overflow. The flow keeps both changes.
 
-7. Open
+7. The First Routed Block (Run 66)
+==================================
+
+Run 66 routed the block of commit d04acaf in the main build folder. The
+route took 2,367 s with no marker, so the reroute stage had nothing to do,
+and the flow's ECO stage met every miss with 4 hold swaps. `signoff run
+signoff/lpm.toml` on it gave `SIGNOFF FAIL lpm: 26 passed; failed: clocks,
+goals, record`. Setup and hold passed at every corner in both modes
+(slack, 36 of 36), with +10.0 ps of setup and +2.7 ps of hold. The
+project's scripts on the same block:
+
+=======================================  ==================  ===========
+Figure                                   Run 66              Limit
+=======================================  ==================  ===========
+Cells other than spares                  42,031              43,500
+Their area                               7,793.3 um2         7,850 um2
+Area with spares                         7,840.9 um2         7,930 um2
+Hold cells (`make hold-buffers`)         1,650               2,500
+Register clock pins over 60 ps at TT     10, 63.3 ps worst   0
+Workload power of cells at SS            15.324 mW           15.110 mW
+Idle over workload power, SS / FF        15.8% / 12.4%       15%
+Spares' power at SS, workload / idle     0.028 / 0.004 mW    0.050 mW
+Spare report (`make spares`)             14 checks passed    --
+SE pins beside a supply stack pad        3,079 of 11,342     --
+Clock rule spacing cases                 198, all on M2      --
+=======================================  ==================  ===========
+
+The 10 slow clock pins are the 11 registers of one net below the clock
+gate of u_probe_l3.c_payload. Its BUFx12 driver stayed at the branch point
+45 um from the registers, which lie within 9 um of each other. The SLVT
+flavour of the driver and larger drivers gave 62.2 to 61.3 ps, so no swap
+meets the limit.
+
+The idle and workload power are over their limits by the clock tree that
+never stops. Against release 1.0 (run 32), the ungated tree buffers rose
+from 181 to 229 cells and from 1.162 to 1.306 mW at SS. The tree builder
+balances its branches with chains of BUFx12 delay buffers, 96 in all, four
+or five of them in each SRAM branch.
+
+The fingerprint of this block (`make fingerprint`, 46,493 instances and 19
+layers below V1) was written, and `make fingerprint-check` passed on it.
+Commit 0c89bf8 moves every tree buffer that drives registers alone to the
+mean place of its registers when it lies more than 20 um from it (22
+buffers), and gives 88 of the 96 delay buffers, those with at most four
+loads and no SRAM, the BUFx4 master. The clock power of the placed tree at
+SS, estimated by OpenSTA with every input held, fell from 8.88 to 8.74 mW.
+This is the first attempt at the power and the slew.
+
+8. Open
 =======
 
-- The block of run 65 is not yet routed; the goals above are met at
-  global route only.
 - No block of release 1.2 is routed to the end. The spare report on a
   routed block, `make idle-power` with spares, the ECO trial, the
   fingerprint of a release block, the layout audit, the views under
