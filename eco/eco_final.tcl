@@ -39,10 +39,13 @@ proc encode_wiring {net items} {
             }
             point {
                 lassign $item - x y extension
+                # The four-argument form with a property is not reachable from
+                # Tcl (uint32_t has no typemap), and three integers select the
+                # form with an extension.
                 if {$extension eq ""} {
                     $encoder addPoint $x $y
                 } else {
-                    $encoder addPoint $x $y $extension 0
+                    $encoder addPoint $x $y $extension
                 }
             }
             via {

@@ -25,7 +25,9 @@ gds   = "build/eco/9_eco.gds"
 start  = "build/flow/8_final.odb"
 keep   = ["base_layers", "pins", "outline"]
 layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7"]
-except = ["eco_*", "spare_*_low",
+except = ["eco_*",
+          "spare_g01_low", "spare_g02_low", "spare_g03_low", "spare_g04_low", "spare_g08_low",
+          "spare_g09_low", "spare_g10_low", "spare_g11_low", "spare_g12_low", "spare_g18_low",
           "_00003_", "_00004_", "_00005_", "_00006_", "_00019_", "_00030_", "_00031_", "_00032_",
           "_00033_", "_00177_", "_00178_", "_00179_", "_00180_", "_00189_", "_00190_", "_00191_",
           "_00192_", "_00203_", "_00204_", "_00205_", "_00206_", "_02089_", "_02091_", "_02100_",
