@@ -117,5 +117,6 @@ Run  Stage                                       WNS (ps)  TNS (ps)  Hold (ps)  
 64   tree trials, SRAM clocks on register tree                                                                              release12.rst
 65   global route, delay cells for hold          +33.5     0         +10.0      0              7,840.9     -- / 42,473      release12.rst
 66   routed block of d04acaf, signoff fails      +10.0     0         +2.7       0         0    7,840.9     -- / 42,473      release12.rst
+67   ECO trial on run 66's block, fails          -511.9              +2.8                 7                                 release12.rst
 ===  ==========================================  ========  ========  =========  ========  ===  ==========  ===============  ======================
 

@@ -9,7 +9,7 @@ Release 1.2: Spare Cells, the Clock Tree
 Release 1.2 adds 442 spare cells in 23 groups (specification, section 11)
 and gives ECC_LOCATION a clock gate of its own (specification, section 7.1)
 on the RTL and constraints of release 1.1. This record covers runs 58 to
-66. No block of release 1.2 has been routed to the end, so nothing in it
+67. No block of release 1.2 has been routed to the end, so nothing in it
 is signed off.
 
 1. Spares on the First Placed Database (Run 58)
@@ -233,7 +233,52 @@ loads and no SRAM, the BUFx4 master. The clock power of the placed tree at
 SS, estimated by OpenSTA with every input held, fell from 8.88 to 8.74 mW.
 This is the first attempt at the power and the slew.
 
-8. Open
+8. ECO Trial on Run 66's Block (Run 67)
+=======================================
+
+The metal-only ECO of specification section 11.4 ran on run 66's routed
+block: `make eco-changes` (26 gates), then `make eco-route` with the start
+checked against run 66's own fingerprint. The final step first stopped on
+a call of the wire encoder that Tcl can't reach, fixed in commit 63942d1,
+and was then run again with the GDS step in a scratch folder. The
+sign-off of the result (`signoff run` on a copy of signoff/lpm_eco.toml
+that names the scratch folder) fails.
+
+=====================================  ==================================
+Figure                                 Run 67
+=====================================  ==================================
+Spare gates used                       26, in 10 groups, 54.5 um at most
+Cells moved, resized or added          0
+Nets routed again                      75 (43,176 others unchanged)
+Wire of those nets                     1,470.2 to 3,656.3 um (+2,186.2)
+frozen                                 17 of 17 passed
+equiv                                  16 of 11,342 registers undecided
+electrical                             24 pins over 320 ps at SS
+routing                                7 corner spacing markers, M2, M3
+=====================================  ==================================
+
+Worst slack in ps before and after, from the slack items of the two
+sign-off runs (the table of `make eco-timing` was not yet run):
+
+=====  ======  ============  ============  ===========  ===========
+Mode   Corner  Setup before  Setup after   Hold before  Hold after
+=====  ======  ============  ============  ===========  ===========
+func   SS      +10.0         -511.9        +2.7         +2.8
+func   TT      +245.6        -41.6         +5.5         +5.7
+func   FF      +301.7        +226.3        +7.0         +7.2
+shift  SS      +5,556.2      +5,555.0      +2.7         +2.8
+shift  TT      +5,693.0      +5,692.4      +5.5         +5.7
+shift  FF      +5,764.9      +5,764.9      +7.0         +7.2
+=====  ======  ============  ============  ===========  ===========
+
+The setup miss runs from u_probe_l2.e_uncorrectable[2] to the enable of the
+ECC_LOCATION clock gate in u_regs. Thirteen of the gates decode the AXI
+flops at the bottom edge, where few spares of each type lie within reach,
+so the new wires are long, and the weak xp33 and xp5 spares that drive them
+reach 522 ps of slew. The trial's verdict is FAIL, and the ECO stage needs repeaters
+from the spare buffers before it can serve release 1.3.
+
+9. Open
 =======
 
 - No block of release 1.2 is routed to the end. The spare report on a
