@@ -196,6 +196,12 @@ foreach {item number} $connects {
 
 # the driver and loads of each new net
 set new_nets {}
+proc add_part {name key value} {
+    global new_nets
+    set values {}
+    if {[dict exists $new_nets $name $key]} { set values [dict get $new_nets $name $key] }
+    dict set new_nets $name $key [linsert $values end $value]
+}
 dict for {cell pins} $gate_pins {
     dict for {pin value} $pins {
         lassign $value net output number
@@ -205,14 +211,14 @@ dict for {cell pins} $gate_pins {
             if {[dict exists $new_nets $name driver]} { fail "line $number: new:$name has two drivers" }
             dict set new_nets $name driver [list $cell $pin]
         } else {
-            dict lappend new_nets $name gates [list $cell $pin]
+            add_part $name gates [list $cell $pin]
         }
     }
 }
 foreach {item number} $rewires {
     lassign $item name pin reference
     set net [resolve_net $reference $number]
-    if {[lindex $net 0] eq "new"} { dict lappend new_nets [lindex $net 1] pins [list $name $pin] }
+    if {[lindex $net 0] eq "new"} { add_part [lindex $net 1] pins [list $name $pin] }
 }
 dict for {name parts} $new_nets {
     if {![dict exists $parts driver]} { fail "new:$name has no driver among the added gates" }
@@ -230,16 +236,26 @@ dict for {cell value} $adds {
 # Choice of spares
 # ------------------------------------------------------------------
 
-# Points a gate should sit near: the existing cells and ports on its
-# nets, and the gates already given a spare.
-proc gate_points {cell chosen} {
-    global gate_pins new_nets
-    set points {}
-    if {![dict exists $gate_pins $cell]} { return {} }
-    dict for {pin value} [dict get $gate_pins $cell] {
-        set net [lindex $value 0]
+proc distance {a b} {
+    return [um [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]]
+}
+
+proc mean_point {points} {
+    set count [llength $points]
+    return [list [expr {[tcl::mathop::+ 0 {*}[lmap point $points { lindex $point 0 }]] / $count}] \
+        [expr {[tcl::mathop::+ 0 {*}[lmap point $points { lindex $point 1 }]] / $count}]]
+}
+
+# Each pin of a gate links it to the other ends of its net: a placed
+# cell or port as a fixed point, or another added gate.
+set links {}
+dict for {cell value} $adds {
+    dict set links $cell {}
+    if {![dict exists $gate_pins $cell]} continue
+    dict for {pin pin_value} [dict get $gate_pins $cell] {
+        set net [lindex $pin_value 0]
         if {[lindex $net 0] eq "net"} {
-            lappend points [centre [lindex $net 2]]
+            dict lappend links $cell [list fixed [centre [lindex $net 2]]]
             continue
         }
         set parts [dict get $new_nets [lindex $net 1]]
@@ -247,40 +263,58 @@ proc gate_points {cell chosen} {
             if {![dict exists $parts $key]} continue
             set others [expr {$key eq "driver" ? [list [dict get $parts $key]] : [dict get $parts $key]}]
             foreach other $others {
-                set other_cell [lindex $other 0]
-                if {$other_cell ne $cell && [dict exists $chosen $other_cell]} {
-                    lappend points [centre [[lindex [dict get $chosen $other_cell] 0] getBBox]]
-                }
+                if {[lindex $other 0] ne $cell} { dict lappend links $cell [list gate [lindex $other 0]] }
             }
         }
         if {[dict exists $parts pins]} {
             foreach other [dict get $parts pins] {
                 set inst [find_instance [lindex $other 0]]
-                if {$inst ne "NULL"} { lappend points [centre [$inst getBBox]] }
+                if {$inst ne "NULL"} { dict lappend links $cell [list fixed [centre [$inst getBBox]]] }
             }
         }
     }
-    return $points
+}
+
+# Ideal places: each gate at the mean of everything it links to, solved by
+# repeated averaging from the register file's middle.
+set ideal {}
+dict for {cell value} $adds { dict set ideal $cell $register_file }
+for {set round 0} {$round < 100} {incr round} {
+    set next {}
+    dict for {cell cell_links} $links {
+        set points {}
+        foreach link $cell_links {
+            lappend points [expr {[lindex $link 0] eq "fixed" ? [lindex $link 1] : [dict get $ideal [lindex $link 1]]}]
+        }
+        dict set next $cell [expr {[llength $points] ? [mean_point $points] : $register_file}]
+    }
+    set ideal $next
+}
+
+# The reach is measured from the placed cells a gate connects to, or from
+# its ideal place if it connects to added gates alone.
+set anchors {}
+dict for {cell cell_links} $links {
+    set points [lmap link [lsearch -all -inline -index 0 $cell_links fixed] { lindex $link 1 }]
+    dict set anchors $cell [expr {[llength $points] ? [mean_point $points] : [dict get $ideal $cell]}]
 }
 
 # nearest free spare of a kind to a point, by the Manhattan distance
 # between the point and the spare's middle, within the reach
 proc nearest_spare {kind point cell number} {
     global spares taken reach
-    lassign $point x y
     set best {}
     if {[dict exists $spares $kind]} {
         foreach spare [dict get $spares $kind] {
             lassign $spare inst group free
             if {!$free || [dict exists $taken [$inst getName]]} continue
-            lassign [centre [$inst getBBox]] sx sy
-            set distance [um [expr {abs($sx - $x) + abs($sy - $y)}]]
-            if {![llength $best] || $distance < [lindex $best 1]} { set best [list $inst $distance] }
+            set gap [distance [centre [$inst getBBox]] $point]
+            if {![llength $best] || $gap < [lindex $best 1]} { set best [list $inst $gap] }
         }
     }
-    set where [format "(%.2f, %.2f)" [um $x] [um $y]]
-    # delay cells of the hold pass have no line of their own
-    set origin [expr {$number ? "line $number" : "hold pass"}]
+    set where [format "(%.2f, %.2f)" [um [lindex $point 0]] [um [lindex $point 1]]]
+    # delay cells of the hold pass and repeaters have no line of their own
+    set origin [expr {$number ? "line $number" : "timing pass"}]
     if {![llength $best]} { fail "$origin: no free $kind spare left in the block for $cell" }
     if {[lindex $best 1] > $reach} {
         fail [format "%s: no free %s spare within %.0f um of %s for %s; the nearest, %s, is %.1f um away" \
@@ -289,30 +323,158 @@ proc nearest_spare {kind point cell number} {
     return [list {*}$best $where]
 }
 
+# wire of a gate on a spare: the distances to all it links to, other
+# gates taken at their spare once they have one
+proc gate_cost {cell point} {
+    global links chosen ideal
+    set cost 0.0
+    foreach link [dict get $links $cell] {
+        if {[lindex $link 0] eq "fixed"} {
+            set other [lindex $link 1]
+        } elseif {[dict exists $chosen [lindex $link 1]]} {
+            set other [centre [[lindex [dict get $chosen [lindex $link 1]] 0] getBBox]]
+        } else {
+            set other [dict get $ideal [lindex $link 1]]
+        }
+        set cost [expr {$cost + [distance $point $other]}]
+    }
+    return $cost
+}
+
+proc in_reach {cell} {
+    global adds spares taken anchors reach
+    set kind [lindex [dict get $adds $cell] 0]
+    set found {}
+    if {![dict exists $spares $kind]} { return {} }
+    foreach spare [dict get $spares $kind] {
+        lassign $spare inst group free
+        if {!$free || [dict exists $taken [$inst getName]]} continue
+        if {[distance [centre [$inst getBBox]] [dict get $anchors $cell]] <= $reach} { lappend found $inst }
+    }
+    return $found
+}
+
+# First choice: the gate with the fewest free spares in reach first, each
+# on the spare that gives it the least wire.
 set chosen {}
 set taken {}
-set waiting [dict keys $adds]
+set order [dict keys $adds]
+set waiting $order
 while {[llength $waiting]} {
-    set placed 0
-    foreach cell $waiting {
-        set points [gate_points $cell $chosen]
-        if {![llength $points]} continue
-        set x [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points]}]
-        set y [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points]}]
-        lassign [dict get $adds $cell] kind number
-        dict set chosen $cell [nearest_spare $kind [list $x $y] $cell $number]
-        dict set taken [[lindex [dict get $chosen $cell] 0] getName] 1
-        set waiting [lsearch -all -inline -not -exact $waiting $cell]
-        set placed 1
-        break
+    set cell ""
+    foreach other $waiting {
+        set count [llength [in_reach $other]]
+        if {$cell eq "" || $count < $fewest} {
+            set cell $other
+            set fewest $count
+        }
     }
-    if {$placed} continue
-    # a gate with nothing placed around it goes beside the register file
-    set cell [lindex $waiting 0]
+    set waiting [lsearch -all -inline -not -exact $waiting $cell]
     lassign [dict get $adds $cell] kind number
-    dict set chosen $cell [nearest_spare $kind $register_file $cell $number]
-    dict set taken [[lindex [dict get $chosen $cell] 0] getName] 1
-    set waiting [lrange $waiting 1 end]
+    set anchor [dict get $anchors $cell]
+    # the refusal and its message come from the nearest spare
+    nearest_spare $kind $anchor $cell $number
+    set best {}
+    foreach inst [in_reach $cell] {
+        set cost [gate_cost $cell [centre [$inst getBBox]]]
+        if {![llength $best] || $cost < [lindex $best 1]} { set best [list $inst $cost] }
+    }
+    set inst [lindex $best 0]
+    dict set chosen $cell [list $inst [distance [centre [$inst getBBox]] $anchor] \
+        [format "(%.2f, %.2f)" [um [lindex $anchor 0]] [um [lindex $anchor 1]]]]
+    dict set taken [$inst getName] 1
+}
+
+# Then moves to a free spare or swaps of two gates of a kind, while the
+# wire shrinks and both stay in reach.
+proc place_gate {cell inst} {
+    global chosen anchors
+    set anchor [dict get $anchors $cell]
+    dict set chosen $cell [list $inst [distance [centre [$inst getBBox]] $anchor] \
+        [format "(%.2f, %.2f)" [um [lindex $anchor 0]] [um [lindex $anchor 1]]]]
+}
+for {set pass 0} {$pass < 5} {incr pass} {
+    set improved 0
+    foreach cell $order {
+        lassign [dict get $adds $cell] kind
+        set own [lindex [dict get $chosen $cell] 0]
+        set owners {}
+        dict for {other value} $chosen { dict set owners [[lindex $value 0] getName] $other }
+        foreach spare [dict get $spares $kind] {
+            lassign $spare inst group free
+            if {!$free || $inst eq $own} continue
+            set point [centre [$inst getBBox]]
+            if {[distance $point [dict get $anchors $cell]] > $reach} continue
+            set before [gate_cost $cell [centre [$own getBBox]]]
+            if {[dict exists $owners [$inst getName]]} {
+                set other [dict get $owners [$inst getName]]
+                if {[lindex [dict get $adds $other] 0] ne $kind} continue
+                if {[distance [centre [$own getBBox]] [dict get $anchors $other]] > $reach} continue
+                set before [expr {$before + [gate_cost $other $point]}]
+                place_gate $cell $inst
+                place_gate $other $own
+                set after [expr {[gate_cost $cell $point] + [gate_cost $other [centre [$own getBBox]]]}]
+                if {$after < $before - 0.01} {
+                    set own $inst
+                    set improved 1
+                    dict set owners [$inst getName] $cell
+                    dict set owners [[lindex [dict get $chosen $other] 0] getName] $other
+                } else {
+                    place_gate $cell $own
+                    place_gate $other $inst
+                }
+            } else {
+                set after [gate_cost $cell $point]
+                if {$after < $before - 0.01} {
+                    dict unset taken [$own getName]
+                    dict unset owners [$own getName]
+                    dict set taken [$inst getName] 1
+                    dict set owners [$inst getName] $cell
+                    place_gate $cell $inst
+                    set own $inst
+                    set improved 1
+                }
+            }
+        }
+    }
+    if {!$improved} break
+}
+
+# ------------------------------------------------------------------
+# Timing of the start
+# ------------------------------------------------------------------
+
+# Setup at SS and hold at FF on placement estimates, before and after the
+# change, so that a register whose net gains a far load is seen to slow.
+read_libraries {SS FF}
+set ::clock_tree_built 1
+read_constraints constraints/lpm_func.sdc 0
+estimate_parasitics -placement
+
+proc driver_iterm {net} {
+    foreach iterm [$net getITerms] { if {[$iterm getIoType] eq "OUTPUT"} { return $iterm } }
+    return NULL
+}
+
+# worst setup slack at the driver and worst slew on the net, in ps
+proc net_timing {net} {
+    set slack ""
+    set slew 0.0
+    foreach pin [get_pins -quiet -of_objects [get_nets -quiet [$net getName]]] {
+        set value [get_property $pin slew_max]
+        if {$value ne "" && $value > $slew} { set slew $value }
+        if {[get_property $pin direction] eq "output"} { set slack [get_property $pin slack_max] }
+    }
+    if {$slack eq "" || $slack > 1e9} { set slack 1e9 }
+    return [list $slack $slew]
+}
+
+set start_slack {}
+foreach {item number} [concat $connects $rewires] {
+    set resolved [resolve_net [lindex $item 2] $number]
+    if {[lindex $resolved 0] ne "net"} continue
+    set net [lindex $resolved 1]
+    dict set start_slack [$net getName] [lindex [net_timing $net] 0]
 }
 
 # ------------------------------------------------------------------
@@ -355,6 +517,17 @@ proc net_of {resolved} {
     return [lindex $resolved 1]
 }
 
+# existing nets that gain a load, and the loads the ECO gives them
+set load_nets {}
+set eco_loads {}
+proc add_load {resolved iterm} {
+    global load_nets eco_loads
+    if {[lindex $resolved 0] ne "net"} return
+    set net [lindex $resolved 1]
+    dict set load_nets [$net getName] $net
+    dict lappend eco_loads [$net getName] $iterm
+}
+
 set tied {}
 dict for {cell value} $chosen {
     set inst [lindex $value 0]
@@ -364,6 +537,7 @@ dict for {cell value} $chosen {
         touch [$iterm getNet] tie
         set net [net_of $resolved]
         move_pin $iterm $net
+        if {!$output} { add_load $resolved $iterm }
         touch $net [expr {[lindex $resolved 0] eq "new" ? "new" : "load"}]
     }
     foreach iterm [$inst getITerms] {
@@ -383,9 +557,113 @@ foreach {item number} $rewires {
     if {$iterm eq "NULL"} { fail "line $number: $name ([[$inst getMaster] getName]) has no pin $pin" }
     if {[$iterm getIoType] ne "INPUT" || [is_power $iterm]} { fail "line $number: rewire moves inputs only, not $name/$pin" }
     touch [$iterm getNet] rewired
-    set net [net_of [resolve_net $reference $number]]
+    set resolved [resolve_net $reference $number]
+    set net [net_of $resolved]
     move_pin $iterm $net
+    add_load $resolved $iterm
     touch $net [expr {[string match new:* $reference] ? "new" : "load"}]
+}
+
+# ------------------------------------------------------------------
+# Repeaters
+# ------------------------------------------------------------------
+
+# A net of the ECO that misses the setup margin or the slew target at SS
+# gets a free spare BUFx4 (a BUFx2 if none is near) ahead of its new loads:
+# beside a gate or register that drives it, or halfway along behind
+# another repeater. One net a round, worst slack and then longest first,
+# until none is left or no spare fits. A register's own loads stay on its
+# net. A late net shorter than 25 um (50 um behind a repeater) is left
+# alone, because a buffer there only adds its own delay.
+set setup_margin 30
+set slew_target  250
+set repeat_lines {}
+set repeaters {}
+set given_up {}
+for {set round 0} {$round < 60} {incr round} {
+    estimate_parasitics -placement
+    set candidates {}
+    foreach net [concat [dict values $nets_created] [dict values $load_nets]] {
+        set name [$net getName]
+        if {[dict exists $given_up $name]} continue
+        set driver [driver_iterm $net]
+        if {$driver eq "NULL"} continue
+        if {[dict exists $load_nets $name]} {
+            set loads [dict get $eco_loads $name]
+            # a register's slew from its own loads is not the ECO's to mend
+            if {[llength $loads] == 1 && [dict exists $repeaters [[[lindex $loads 0] getInst] getName]]} continue
+        } else {
+            set loads {}
+            foreach iterm [$net getITerms] { if {[$iterm getIoType] eq "INPUT"} { lappend loads $iterm } }
+        }
+        if {![llength $loads]} continue
+        set from [centre [[$driver getInst] getBBox]]
+        set span 0.0
+        foreach iterm $loads {
+            set span [expr {max($span, [distance $from [centre [[$iterm getInst] getBBox]]])}]
+        }
+        lassign [net_timing $net] slack slew
+        set late [expr {$slack < $setup_margin}]
+        if {[dict exists $start_slack $name]} {
+            set late [expr {$late && $slack < [dict get $start_slack $name] - 2}]
+        }
+        set long [expr {[dict exists $repeaters [[$driver getInst] getName]] ? 50 : 25}]
+        if {!($late && $span >= $long) && !($slew > $slew_target && $span >= 5)} continue
+        lappend candidates [list $net $driver $loads [format %.1f $slack] $slew $span]
+    }
+    if {![llength $candidates]} break
+    lassign [lindex [lsort -real -index 3 [lsort -real -decreasing -index 5 $candidates]] 0] \
+        net driver loads slack slew span
+
+    set from [centre [[$driver getInst] getBBox]]
+    set to [mean_point [lmap iterm $loads { centre [[$iterm getInst] getBBox] }]]
+    set target $from
+    if {[dict exists $repeaters [[$driver getInst] getName]]} { set target [mean_point [list $from $to]] }
+    set best {}
+    foreach kind {buf4 buf} {
+        foreach spare [dict get $spares $kind] {
+            lassign $spare inst group free
+            if {!$free || [dict exists $taken [$inst getName]]} continue
+            set point [centre [$inst getBBox]]
+            if {[distance $from $point] + [distance $point $to] > [distance $from $to] + 15} continue
+            set gap [distance $point $target]
+            if {$gap > $reach} continue
+            if {![llength $best] || $gap < [lindex $best 1]} { set best [list $inst $gap] }
+        }
+        if {[llength $best]} break
+    }
+    if {![llength $best]} {
+        dict set given_up [$net getName] 1
+        lappend repeat_lines [format "%-30s %8.1f %8.1f %7.1f  no free buffer in reach" [$net getName] $slack $slew $span]
+        continue
+    }
+
+    set inst [lindex $best 0]
+    dict set taken [$inst getName] 1
+    dict set repeaters [$inst getName] 1
+    set input [$inst findITerm A]
+    touch [$input getNet] tie
+    move_pin $input $net
+    set repeated [eco_net repeat_[dict size $repeaters]]
+    move_pin [$inst findITerm Y] $repeated
+    touch $repeated new
+    foreach iterm $loads { move_pin $iterm $repeated }
+    if {[dict exists $load_nets [$net getName]]} { dict set eco_loads [$net getName] [list $input] }
+    lappend repeat_lines [format "%-30s %8.1f %8.1f %7.1f  %s to %s" [$net getName] $slack $slew $span \
+        [$inst getName] [$repeated getName]]
+}
+
+# the ECO's nets as they leave the pass
+estimate_parasitics -placement
+set timing_lines {}
+set worst_slack 1e9
+set worst_slew 0
+foreach net [concat [dict values $nets_created] [dict values $load_nets]] {
+    lassign [net_timing $net] slack slew
+    set worst_slack [expr {min($worst_slack, $slack)}]
+    set worst_slew [expr {max($worst_slew, $slew)}]
+    set start [expr {[dict exists $start_slack [$net getName]] ? [format %.1f [dict get $start_slack [$net getName]]] : "-"}]
+    lappend timing_lines [format "%-30s %8s %8.1f %8.1f" [$net getName] $start $slack $slew]
 }
 
 # ------------------------------------------------------------------
@@ -398,9 +676,6 @@ foreach {item number} $rewires {
 set hold_lines {}
 set delays 0
 if {$hold_margin ne "off"} {
-    read_libraries {FF}
-    set ::clock_tree_built 1
-    read_constraints constraints/lpm_func.sdc 0
     estimate_parasitics -placement
     set misses {}
     dict for {name net} $nets_created {
@@ -465,8 +740,8 @@ write_file_text $eco_dir/eco_nets.txt "[join [dict values [dict map {name value}
     list $name [lindex $value 1]
 }]] \n]\n"
 
-set lines [list "Spares taken by the ECO, nearest free one of the kind to the middle of the pins each\
-    gate connects to, within $reach um." ""]
+set lines [list "Spares taken by the ECO, each the one of its kind with the least wire to all the pins\
+    and gates it connects to, within $reach um of the placed cells it connects to." ""]
 lappend lines [format "%-16s %-6s %-22s %-22s %8s  %s" gate kind spare master "dist um" "near"]
 dict for {cell value} $chosen {
     lassign $value inst distance where
@@ -477,6 +752,13 @@ lappend lines "" "Inputs of the taken spares left on their tie net:" ""
 lappend lines {*}[expr {[llength $tied] ? $tied : [list none]}]
 lappend lines "" "Nets of the ECO, routed again: [dict size $touched]." ""
 dict for {name value} $touched { lappend lines [format "%-52s %s" $name [lindex $value 1]] }
+lappend lines "" "Repeaters at SS on placement estimates, setup margin $setup_margin ps, slew target\
+    $slew_target ps: [dict size $repeaters] spare buffers taken." ""
+lappend lines [format "%-30s %8s %8s %7s  %s" net "slack" "slew" "span um" "repeater"]
+lappend lines {*}[expr {[llength $repeat_lines] ? $repeat_lines : [list none]}]
+lappend lines "" [format "Nets of the ECO after the pass, worst setup slack %.1f ps and slew %.1f ps." \
+    $worst_slack $worst_slew] ""
+lappend lines [format "%-30s %8s %8s %8s" net "start" "slack" "slew"] {*}$timing_lines
 lappend lines "" [expr {$hold_margin eq "off" ? "Hold pass: not run." :
     "Hold pass at FF on placement estimates, margin $hold_margin ps: $delays delay cells added."}]
 if {[llength $hold_lines]} { lappend lines "" {*}$hold_lines }

@@ -12,8 +12,9 @@ ECO_CHANGES     ?= $(ECO_DIR)/changes.txt
 # ECO_FINGERPRINT=0 skips the start's check, for a start of no release
 ECO_FINGERPRINT ?= 1
 # The AXI decode gates sit by the bottom-edge flops near (110, 6) um, where one
-# spare group lies within 40 um, and the farthest spare the change takes at
-# 60 um is 54.5 um away on the placed block.
+# spare group lies within 40 um. Reach counts from the mean of the cells a
+# gate connects to, and the farthest spare taken on run 66's block is 59.4 um
+# from it.
 ECO_REACH       ?= 60
 # hold margin in ps of the new nets at FF, or off
 ECO_HOLD_MARGIN ?= 10
