@@ -267,6 +267,60 @@ for {set round 1} {$round <= $eco(setup_rounds)} {incr round} {
     if {$worst >= 0} break
 }
 
+# A port register clocked later than the limit after the mean is brought
+# earlier by the SLVT flavour of the two buffers above its clock pin, which
+# keeps the wires (51.0 ps at SS against 50 ps in run 68).
+proc late_offset {corners means} {
+    set offsets {}
+    dict for {corner time} $corners {
+        lappend offsets [sta::time_sta_ui [expr {$time - [dict get $means $corner]}]]
+    }
+    return [tcl::mathfunc::max {*}$offsets]
+}
+
+proc speed_late_port_registers {limit file} {
+    set latency [dict create]
+    set means [dict create]
+    foreach clock {core_clk cfg_clk} {
+        lassign [::clock_arrival::measure $clock] name pins clock_means
+        if {![dict size $clock_means]} { fail "no propagated arrival of $clock" }
+        dict set means $clock $clock_means
+        dict for {pin corners} $pins { dict set latency [sta::get_full_name $pin] [list $clock $corners] }
+    }
+    set channel [open $file w]
+    set swapped 0
+    foreach inst [port_registers] {
+        set key [get_full_name [get_pins "[$inst getName]/CLK"]]
+        if {![dict exists $latency $key]} { fail "no clock arrival at $key" }
+        lassign [dict get $latency $key] clock corners
+        set offset [late_offset $corners [dict get $means $clock]]
+        if {$offset <= $limit} continue
+        set net [[$inst findITerm CLK] getNet]
+        set swaps {}
+        for {set level 0} {$level < 2 && $net ne "NULL"} {incr level} {
+            set driver "NULL"
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+            }
+            if {$driver eq "NULL" || [$driver findITerm A] eq "NULL"} break
+            set master [[$driver getMaster] getName]
+            if {[regexp {^(BUF\w*_ASAP7_75t)_(L|R)$} $master -> base]} {
+                replace_cell [get_cells [$driver getName]] ${base}_SL
+                lappend swaps "[$driver getName] $master -> ${base}_SL"
+                incr swapped
+            }
+            set net [[$driver findITerm A] getNet]
+        }
+        puts $channel [format "%-50s %-8s %7.1f ps  %s" [$inst getName] $clock $offset [join $swaps ", "]]
+    }
+    close $channel
+    return $swapped
+}
+
+set late_swaps [speed_late_port_registers $cts(port_skew_limit) $report_dir/7_2_eco_port_late.txt]
+puts "eco: $late_swaps threshold swaps for late port registers"
+if {$late_swaps} { read_extracted }
+
 # Hold swaps come last, since they keep setup slack that the swaps above
 # may have spent.
 set hold_swaps [hold_swaps $eco(hold_margin) $eco(swap_setup_keep) $eco(swap_rounds) \

@@ -118,5 +118,8 @@ Run  Stage                                       WNS (ps)  TNS (ps)  Hold (ps)  
 65   global route, delay cells for hold          +33.5     0         +10.0      0              7,840.9     -- / 42,473      release12.rst
 66   routed block of d04acaf, signoff fails      +10.0     0         +2.7       0         0    7,840.9     -- / 42,473      release12.rst
 67   ECO trial on run 66's block, fails          -511.9              +2.8                 7                                 release12.rst
+68   make signoff --record, 0c89bf8, one miss    +11.7     0         +5.4       0         0    7,854.1     -- / 42,773      release12.rst
+69   ECO with spare repeaters, run 66's block    -14.6               +3.3                 9                                 release12.rst
+70   ECO stage on run 68's route, port skew      +11.7     0         +5.4                 0                                 release12.rst
 ===  ==========================================  ========  ========  =========  ========  ===  ==========  ===============  ======================
 

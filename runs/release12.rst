@@ -9,7 +9,7 @@ Release 1.2: Spare Cells, the Clock Tree
 Release 1.2 adds 442 spare cells in 23 groups (specification, section 11)
 and gives ECC_LOCATION a clock gate of its own (specification, section 7.1)
 on the RTL and constraints of release 1.1. This record covers runs 58 to
-67. No block of release 1.2 has been routed to the end, so nothing in it
+70. No block of release 1.2 has been routed to the end, so nothing in it
 is signed off.
 
 1. Spares on the First Placed Database (Run 58)
@@ -278,10 +278,125 @@ so the new wires are long, and the weak xp33 and xp5 spares that drive them
 reach 522 ps of slew. The trial's verdict is FAIL, and the ECO stage needs repeaters
 from the spare buffers before it can serve release 1.3.
 
-9. Open
-=======
+9. Repeaters in the ECO (Run 69)
+================================
 
-- No block of release 1.2 is routed to the end. The spare report on a
-  routed block, `make idle-power` with spares, the ECO trial, the
-  fingerprint of a release block, the layout audit, the views under
-  `[[rebuilt]]` and the release runs are all open.
+The failing path of run 67 runs through six spares that zig-zag across the
+block, from g11 at (141, 61) um to g18 at (138, 100) um and back to g04 at
+(141, 23) um, before it reaches the clock gate at (152, 55) um. Each gate
+had taken the free spare nearest the pins placed so far, never towards its
+loads, and a net with several gate loads kept only the last of them in the
+apply step's bookkeeping. The registers that the change reads also drove
+long new wires without a buffer, so that paths with no ECO cell on them
+slowed too (284 ps of slew on u_probe_l3.e_uncorrectable[1]).
+
+Commit 7f2045c places each gate from all its links, assigns the spares
+most-constrained gate first with move and swap passes, measures reach from
+the mean of the placed cells a gate connects to, and puts free spare BUFx4
+repeaters (BUFx2 where none is left) on new nets and on register nets that
+the ECO loads, judged at SS on placement parasitics with 30 ps of setup
+margin and a slew target of 250 ps. Run 69 applied and routed it again on
+run 66's block, in a scratch folder, and judged the result with `signoff
+run --only slack,electrical,routing,frozen`:
+
+===============================  =========================  =========================
+Figure                           Run 67                     Run 69
+===============================  =========================  =========================
+Spare cells used                 26 gates                   26 gates, 4 buffers
+Nets routed again                75                         77
+Setup func SS / TT / FF (ps)     -511.9 / -41.6 / +226.3    -14.6 / +242.4 / +301.3
+Hold func SS / TT / FF (ps)      +2.8 / +5.7 / +7.2         +3.3 / +6.0 / +7.1
+Endpoints missing setup at SS    47                         3
+Pins over 320 ps of slew         24                         0
+Corner spacing markers           7                          9
+frozen                           passed                     passed
+===============================  =========================  =========================
+
+The three endpoints left are paths of the block from u_axi.xfer_addr[4]
+and [5] to u_regs.xfer_rdata, whose registers lost slack to their new ECO
+loads but stayed above the margin on the placement estimate, which read
+44 ps better than sign-off on the start. The corner spacing markers lie
+between ECO nets and kept nets: the scratch router, which holds the kept
+nets as special wiring, does not keep that rule against them. Four of them
+stand at the same places as in run 67. equiv was not run again, and its 16
+undecided registers in run 67 lie mostly outside the ECO's cone.
+
+10. Run of Record on 0c89bf8 (Run 68)
+=====================================
+
+`make signoff SIGNOFF_ARGS=--record` ran on a clean clone of commit 0c89bf8
+from an empty build folder. The clone was moved to 344ac27 once the block
+was built, which adds the base-layer fingerprint written from this block
+(`make fingerprint`), and to 7f2045c before the ECO, which changes only
+the ECO's apply step. The flow took about 85 minutes: clock tree 378 s,
+global route 806 s, detailed route 2,671 s and the reroute of its one
+marker in three rounds (the third cleared it), ECO stage 273 s. Global
+route repeated the figures of the trial build exactly.
+
+The sign-off gave `SIGNOFF FAIL lpm: 26 passed; failed: clocks`, with lock
+not applicable in the clone. The one failing item:
+
+    fail port_skew/func/SS/core_clk: 0.051026 ns (at most 0.05),
+    u_probe_l4.e_aux_fields[12]$_DFF_P_/CLK at 0.4811, mean 0.4301;
+    2 of 133 port registers over
+
+Setup was +11.7 ps and hold +5.4 ps, every clock pin within the slew
+limit, and the goals passed (stdcell_power_mw 9.549 against 9.762). The
+project's scripts on the block:
+
+========================================  ==================================
+Script                                    Result
+========================================  ==================================
+`make hold-buffers`                       PASS, 1,731 against 2,500
+`make spares`                             PASS, 14 checks
+`make fingerprint-check`                  PASS, 46,793 instances, 19 layers
+`make idle-power`                         FAIL, 15.148 mW against 15.110 mW
+Idle over workload, SS / FF               14.2% / 10.5%
+Spares at SS, workload / idle             28.4 / 3.9 uW against 50 uW
+`make scan-shift`                         FAIL on the full-scan count
+`make reports`                            FAIL, spare lines unparsed
+========================================  ==================================
+
+The scan shift itself passed on all 16 chains, but its full-scan count
+took the 46 spare flops for scan flops missing from the chains, and the
+idle-power report refused the spare-power lines that `make idle-power` now
+writes. Both scripts now count the spares apart, and were
+run again on run 66's block: the scan shift passed, its bad input was
+refused, and a copy of that netlist with one spare flop renamed gave 11,343
+scan flops against 11,342 on the chains, which the count fails. No bad
+input of `make scan-shift-bad` covers the count yet. The idle-power report
+passed with its bad input refused.
+
+The ECO's steps of `make signoff` had not ended when the session closed,
+and its figures are not recorded.
+
+11. Late Port Registers (Run 70)
+================================
+
+The two late port registers of run 68 share a leaf below the slot gate of
+u_probe_l4. The ECO stage now swaps the two buffers above the clock pin of
+a port register clocked more than 40 ps after the mean to their SLVT
+flavour, which keeps the wires. Run 70 repeated the ECO, final and GDS
+stages on run 68's routed database with that stage: it swapped the leaf
+driver and the leaf skew buffer above it, and `signoff run --only
+clocks,slack,electrical,routing` passed all four (clocks 16 of 16, slack 36
+of 36), with setup +11.7 ps and hold +5.4 ps as before. The full sign-off
+was not run on that block.
+
+12. Open
+========
+
+- Workload power of the standard cells at SS is 15.148 mW against
+  15.110 mW (run 68), after one attempt at the clock tree's idle power.
+- The port skew fix of run 70 has had only the four timing checks, not a
+  whole run of record.
+- The ECO trial fails its sign-off (runs 67 and 69): setup at SS on three
+  paths that the ECO loads, corner spacing markers from the scratch route,
+  and 16 registers undecided in equiv.
+- 3,079 of 11,342 scan flops have their SE strip beside a supply stack pad
+  (layout audit of run 66); the cause is not removed at placement, and the
+  route stage's reroute stays the safety net (one marker in run 68, cleared).
+- The layout audit finds 198 places on M2 where a signal lies 18 nm from a
+  clock net with a non-default rule, against its 36 nm; their slack at the
+  clock pins is not listed.
+- The views under `[[rebuilt]]`, the release run and the tag v1.2 are open.

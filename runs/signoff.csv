@@ -5,16 +5,18 @@ lpm,bench_latency_cycles,22
 lpm,bench_lookup_rate_mlps,1000
 lpm,bench_traffic_end_ns,14572
 lpm,bench_traffic_start_ns,6571
-lpm,cell_area_um2,7768.36
+lpm,cell_area_um2,7854.13
+lpm,cell_area_without_spares_um2,7806.53
 lpm,core_area_um2,32348.9
 lpm,die_area_um2,35578.5
 lpm,excepted_endpoints,0
 lpm,exceptions,1
-lpm,hold_slack_ns,0.005289
+lpm,hold_slack_ns,0.005445
 lpm,period_ns,1
-lpm,power_mw,64.3576
-lpm,setup_slack_ns,0.020897
-lpm,stdcell_power_mw,9.53241
-lpm,synth_cells,37021
-lpm,timed_endpoints,48204
-lpm,wire_length_um,520087
+lpm,placed_cells_without_spares,42331
+lpm,power_mw,64.3683
+lpm,setup_slack_ns,0.011698
+lpm,stdcell_power_mw,9.54875
+lpm,synth_cells,36767
+lpm,timed_endpoints,48206
+lpm,wire_length_um,514427

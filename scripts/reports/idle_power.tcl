@@ -32,6 +32,11 @@ proc parse_summary {text} {
     set verdicts {}
     foreach line $lines {
         if {![regexp {^(PASS|FAIL) (\w+) idle: } $line -> verdict corner]} continue
+        # the spares' own idle power, against its limit in microwatts
+        if {[regexp {^(PASS|FAIL) \w+ idle: [0-9.]+ mW of spare cells, limit [0-9.]+ mW$} $line]} {
+            dict set verdicts "$corner spares" $line
+            continue
+        }
         if {![regexp {^(PASS|FAIL) (\w+) idle: (\S+) mW of standard cells is (\S+)% of (\S+) mW sustained, limit (\S+)%$} \
                 $line -> verdict corner idle ratio sustained limit] ||
             [llength [lsearch -all -inline -not -regexp [list $idle $ratio $sustained $limit] {^[0-9.]+$}]]} {

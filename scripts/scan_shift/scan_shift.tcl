@@ -140,20 +140,24 @@ dict for {chain item} $chains { set longest_chain [expr {max($longest_chain, [li
 verdict [expr {$even && $longest_chain == $best}] \
     "balance: [join $lengths {, }] flops, longest $longest_chain, shortest possible $best"
 
-# Every flop of the netlist must be a scan flop on one of the chains
+# Every flop of the netlist must be a scan flop on one of the chains. The
+# spare flops are in no chain by design (specification, section 11), so
+# they are counted apart by their spare_ names.
 proc count_flops {netlist} {
     set scan 0
     set plain 0
+    set spare 0
     foreach line [split [read_text $netlist] \n] {
+        if {[regexp {^\s*SDF\w+_ASAP7_75t_\w+\s+\\?spare_} $line]} { incr spare; continue }
         if {[regexp {^\s*SDF\w+_ASAP7_75t_\w+\s} $line]} { incr scan }
         if {[regexp {^\s*DFF\w+_ASAP7_75t_\w+\s} $line]} { incr plain }
     }
-    return [list $scan $plain]
+    return [list $scan $plain $spare]
 }
-lassign [count_flops $netlist] scan_flops plain_flops
+lassign [count_flops $netlist] scan_flops plain_flops spare_flops
 set chained [expr {$core_flops + $cfg_flops}]
 verdict [expr {$scan_flops == $chained && !$plain_flops}] \
-    "full scan: $scan_flops scan flops and $plain_flops plain flops in the netlist, $chained on chains"
+    "full scan: $scan_flops scan flops and $plain_flops plain flops in the netlist, $chained on chains, $spare_flops spare flops in none"
 
 # ------------------------------------------------------------------
 # Cell models

@@ -19,14 +19,59 @@ standard cells below.
 
 ## Status
 
-Release 1.2 (spare cells, metal-only ECO trial) is not yet signed off and
-no block of it is routed to the end. Its runs so far (58 to 63) and the
-goals that run 60 missed at global route (cells other than spares 43,596
-against 43,500, their area 7,852.9 against 7,850 um2, hold buffers 2,893
-against 2,500) are in runs/release12.rst. The fingerprint, layout audit
-and ECO physical scripts (scripts/fingerprint, scripts/layout_audit,
-eco/physical.mk) have not yet run on a routed block; eco/eco_timing.tcl,
-eco/eco_bad.tcl and signoff/lpm_eco.toml do not exist yet.
+Release 1.2 (spare cells, metal-only ECO trial) is not signed off. Release
+1.1 stays the signed-off block. The run of record of release 1.2 so far is
+run 68, `make signoff SIGNOFF_ARGS=--record` on a clean clone of commit
+0c89bf8 from an empty build folder. The clone was moved during the run to
+344ac27, which adds the base-layer fingerprint of its own block, and then to
+7f2045c, which changes only the ECO's apply step, so that the fingerprint
+check and the ECO ran from those commits. Its sign-off gave `SIGNOFF FAIL
+lpm: 26 passed; failed: clocks` on one item: the port skew of core_clk in
+func mode at SS is 51.0 ps against 50 ps, on 2 of 133 port registers. Every
+other check passed, with setup +11.7 ps and hold +5.4 ps. Its figures are in
+runs/signoff.csv.
+
+The goals of release 1.2 on run 68's block:
+
+| Goal | Limit | Run 68 |
+|---|---|---|
+| Placed cells other than spares | at most 43,500 | 42,331 |
+| Their standard-cell area | at most 7,850 um2 | 7,806.5 um2 |
+| Standard-cell area with spares | at most 7,930 um2 | 7,854.1 um2 |
+| Hold cells (`make hold-buffers`) | at most 2,500 | 1,731 at global route |
+| Standard-cell workload power at SS (`make idle-power`) | at most 15.11 mW | 15.148 mW (missed) |
+| Idle over workload power, SS / FF | at most 15% | 14.2% / 10.5% |
+| Spares' power at SS, workload / idle | at most 50 uW | 28.4 / 3.9 uW |
+| Port skew at SS | at most 50 ps | 51.0 ps (missed); clocks pass after the ECO stage's swaps of run 70 |
+
+The block has 442 spare cells in 23 groups and a group beside the register
+file (specification, section 11), every row site within 19.71 um of each
+type, checked by `make spares`. Hold repair uses the HB delay cells, which
+halved the hold cells (run 65), and the clock tree moves far drivers to
+their registers and gives its delay buffers a smaller master (run 66).
+
+The ECO stage now swaps the clock buffers above a late port register to
+their SLVT flavour. Repeated on run 68's routed database (run 70), it
+passed the clocks, slack, electrical and routing checks of `signoff run
+--only`, with the same setup and hold, but no whole run of record has been
+made with it. In run 68, `make scan-shift` (whose 16 chains all shifted)
+and `make reports` failed because they took the spare flops and the spare
+power lines for faults; both now count the spares apart.
+
+![Routed lpm block, run 68](doc/lpm_route_run68.png)
+
+The picture above is run 68's routed block, drawn by flow/image.py from its
+final DEF.
+
+The metal-only ECO trial is not passed. On run 66's block its first
+version missed setup by 511.9 ps at SS (run 67), and the second, with
+spare repeaters, by 14.6 ps on three paths of the block that the ECO loads,
+with 9 corner spacing markers between its nets and kept nets (run 69).
+The ECO's sign-off in `make signoff` on run 68's block had not ended when
+these records were made. Open for release 1.2:
+the port skew and the workload power above, the ECO trial, the views under
+`[[rebuilt]]`, the release run and the tag. The records are in
+runs/release12.rst (runs 58 to 70), and signoff/pending lists the misses.
 
 Release 1.1 is the signed-off block. `make signoff SIGNOFF_ARGS=--record`
 from an empty build folder on a clean clone gave `SIGNOFF PASS lpm: 28
