@@ -303,3 +303,65 @@ scripts.
        route-fix-bad``, and the sign-off routing check of each build.
      - closed (run 54: the reroute cleared the marker of the same route,
        and sign-off's routing check passes)
+   * - S1
+     - Spare flops against the clock tree and the scan chains. A
+       dont_touch spare flop stops the tree builder, chain stitching takes
+       every scan flop into the chains, and the chain check fails on a scan
+       flop outside a chain.
+     - medium
+     - Spares are created after global placement. Every spare but the
+       flops is dont_touch, and the flops stay free. Stitching, the chain
+       check and the scan shift's full-scan count leave out ``spare_*`` by
+       name (specification 11). No ``[[allow]]`` entry covers spares.
+     - ``make spares`` and its bad inputs on every database from placement
+       on, ``signoff run --early`` on the first placed database (run 58),
+       and the sign-off structure check of run 68.
+     - closed (run 68: spare report and structure pass; scan shift passes on
+       run 66's block with the spares counted apart)
+   * - S2
+     - Spare power against the idle margin, and the area goal.
+     - high
+     - The spare flops join the gated clock net with the most registers
+       near them, and the spares' power is held to 50 uW at SS. The area
+       goal is split into cells other than spares and all cells.
+     - ``make idle-power`` on the first routed block with spares (run 66)
+       and on the block of record (run 68).
+     - open (spares 28.4 uW in workload and 3.9 uW idle at SS, area 7,806.5
+       and 7,854.1 um2, but the workload power of all standard cells is
+       15.148 mW against 15.110 mW, run 68)
+   * - S3
+     - The ECC_LOCATION change needs more than a few gates as the RTL
+       stood, since one clock gate clocked the error count and the
+       location together.
+     - high
+     - The location and its valid bit have a clock gate of their own
+       (specification 7.1), the planned change is synthesized and the
+       group beside the register file is sized from it (specification 11).
+     - Sign-off's equivalence and the locked bench on the release 1.2 RTL
+       (run 68), and the synthesis of the patched register file with its
+       cells against the spares in reach.
+     - closed (run 68: equiv and bench pass)
+   * - S4
+     - No legal timing repair in a metal-only change, and an incremental
+       route that may not converge.
+     - high
+     - Groups carry buffers and a delay cell. The ECO routes the changed
+       nets with every other net held as special wiring in a scratch
+       session and splices the new wiring back, and puts spare buffers on
+       long nets.
+     - The ECO's own sign-off on a routed release 1.2 block (runs 67 and
+       69).
+     - open (run 69: frozen passes, setup -14.6 ps at SS on three paths,
+       nine corner spacing markers)
+   * - S5
+     - The ECO's start database is a rebuild that may differ from the
+       release block.
+     - high
+     - Every stage's thread count is pinned in the Makefile, and a
+       fingerprint of the base layers is committed with the release. The
+       ECO stops when its start differs from it.
+     - ``make fingerprint-check`` on the rebuilt block (run 68, passed) and
+       on a placed copy with one spare moved a site against that copy's own
+       fingerprint (refused, ``make eco-apply-bad``).
+     - open (tool versions recorded in runs/tool_versions.txt; no release
+       is yet made with them)

@@ -44,6 +44,6 @@ if {[catch {exec git -C $flow_home rev-parse HEAD 2>@1} commit]} {
 }
 
 file mkdir [file dirname $output]
-write_result $output $lines
+write_result $output [linsert $lines 0 "# written by scripts/fingerprint/tool_versions.tcl (make versions)"]
 puts [join $lines \n]
 puts "Versions in $output"
