@@ -143,34 +143,36 @@ The table gives each target against release 1.0 (run 38 on commit c42b02c,
 the stages of release 1.0, dcad37d; clock report of run 37 and its clock
 power from run 43) and the signed-off block of release 1.1 (run 54, `make
 signoff` from an empty build folder on a clean clone, and `make
-clock-report` on its block). Figures that include the SRAMs rest on the
+clock-report` on its block), and the release 1.2 candidate (run 68, `make
+signoff SIGNOFF_ARGS=--record` on a clean clone of 0c89bf8, not signed
+off). Figures that include the SRAMs rest on the
 kit's typical-only SRAM view and are estimates.
 
-| Target | Specification | Release 1.0 (run 38) | Release 1.1 (run 54) |
-|---|---|---|---|
-| Lookup rate | at least 1000 Mlookups/s | 1000 | 1000 |
-| Latency | at most 23 cycles | 22 | 22 |
-| Sign-off | SIGNOFF PASS | PASS (28 passed) | PASS (28 passed) |
-| core_clk setup, SS | 0 or better | +10.3 ps | +20.9 ps |
-| Hold, SS / TT / FF | 0 or better | +5.3 / +3.3 / +1.6 ps | +22.8 / +15.2 / +5.3 ps |
-| Port skew | at most 50 ps | 28.8 ps (SS) | 18.6 ps (SS) |
-| Clock pin slew, TT | at most 60 ps | 50.8 ps | 55.7 ps |
-| Register skew, core_clk, SS / TT / FF | 50 ps at SS (aim of release 1.1) | 79.2 / 55.6 / 44.7 ps | 52.0 / 46.3 / 42.8 ps |
-| Register latency, mean SS / FF | | 330.2 / 198.7 ps | 329.1 / 197.5 ps |
-| Placed cells, taps and fill excluded | about 50,000; at most 43,500 for 1.1 | 48,760 | 42,654 |
-| Hold buffers | at most 2,500 for 1.1 | 8,222 (5,894 reaching SI) | 2,170 (49 reaching SI) |
-| Standard-cell area | at most 7,850 um2 for 1.1 | 8,222.7 um2 | 7,768.4 um2 |
-| Clock power, SS (sign-off, workload) | | 3.84 mW | 3.77 mW |
-| Clock power, SS / FF (clock report, default activity) | | 9.98 / 16.64 mW | 10.24 / 17.08 mW |
-| Power, workload at SS (estimate) | | 64.59 mW, 9.76 mW of it standard cells | 64.36 mW, 9.53 mW of it standard cells |
-| Standard-cell workload power, SS (`make idle-power`) | below release 1.0's for 1.1 | 15.446 mW | 15.055 mW |
-| Idle power | at most 15% of workload | 14.6% (SS), 11.2% (FF) | 14.7% (SS), 11.3% (FF) |
-| Static IR drop, SS (estimate, SRAMs at 4 mW) | at most 2.5% | 2.22% (VDD), 2.21% (VSS) | 2.21% |
-| Signal wire length | | 527,472 um | 520,087 um |
-| DRC, LVS, equivalence | no violation | pass | pass |
-| Outline | 1.4:1 at 53% | core 213.948 x 151.2 um, 53.0% | same |
-| Coverage | 90% of lines and branches | 100%, 100% | 100%, 100% |
-| Mutants | 85% of all, 70% of control | 93.3%, 100% | 93.3%, 100% |
+| Target | Specification | Release 1.0 (run 38) | Release 1.1 (run 54) | Release 1.2 candidate (run 68) |
+|---|---|---|---|---|
+| Lookup rate | at least 1000 Mlookups/s | 1000 | 1000 | 1000 |
+| Latency | at most 23 cycles | 22 | 22 | 22 |
+| Sign-off | SIGNOFF PASS | PASS (28 passed) | PASS (28 passed) | FAIL (26 passed; port skew) |
+| core_clk setup, SS | 0 or better | +10.3 ps | +20.9 ps | +11.7 ps |
+| Hold, SS / TT / FF | 0 or better | +5.3 / +3.3 / +1.6 ps | +22.8 / +15.2 / +5.3 ps | +10.9 / +8.5 / +5.4 ps |
+| Port skew | at most 50 ps | 28.8 ps (SS) | 18.6 ps (SS) | 51.0 ps (SS), missed |
+| Clock pin slew, TT | at most 60 ps | 50.8 ps | 55.7 ps | 54.9 ps |
+| Register skew, core_clk, SS / TT / FF | 50 ps at SS (aim of release 1.1) | 79.2 / 55.6 / 44.7 ps | 52.0 / 46.3 / 42.8 ps | not measured |
+| Register latency, mean SS / FF | | 330.2 / 198.7 ps | 329.1 / 197.5 ps | 430.1 / 254.9 ps (sign-off's port skew mean) |
+| Placed cells, taps and fill excluded | about 50,000; at most 43,500 for 1.1 | 48,760 | 42,654 | 42,331 other than spares |
+| Hold buffers | at most 2,500 for 1.1 | 8,222 (5,894 reaching SI) | 2,170 (49 reaching SI) | 1,731 (HB delay cells) |
+| Standard-cell area | at most 7,850 um2 for 1.1 | 8,222.7 um2 | 7,768.4 um2 | 7,806.5 um2 other than spares, 7,854.1 with them |
+| Clock power, SS (sign-off, workload) | | 3.84 mW | 3.77 mW | not read |
+| Clock power, SS / FF (clock report, default activity) | | 9.98 / 16.64 mW | 10.24 / 17.08 mW | not measured |
+| Power, workload at SS (estimate) | | 64.59 mW, 9.76 mW of it standard cells | 64.36 mW, 9.53 mW of it standard cells | 64.37 mW, 9.55 mW of it standard cells |
+| Standard-cell workload power, SS (`make idle-power`) | below release 1.0's for 1.1 | 15.446 mW | 15.055 mW | 15.148 mW, missed (limit 15.110 mW) |
+| Idle power | at most 15% of workload | 14.6% (SS), 11.2% (FF) | 14.7% (SS), 11.3% (FF) | 14.2% (SS), 10.5% (FF) |
+| Static IR drop, SS (estimate, SRAMs at 4 mW) | at most 2.5% | 2.22% (VDD), 2.21% (VSS) | 2.21% | 2.10% (VDD), 2.23% (VSS) |
+| Signal wire length | | 527,472 um | 520,087 um | 514,430 um |
+| DRC, LVS, equivalence | no violation | pass | pass | pass |
+| Outline | 1.4:1 at 53% | core 213.948 x 151.2 um, 53.0% | same | same |
+| Coverage | 90% of lines and branches | 100%, 100% | 100%, 100% | 100%, 100% |
+| Mutants | 85% of all, 70% of control | 93.3%, 100% | 93.3%, 100% | pass |
 
 ## Building and testing
 
