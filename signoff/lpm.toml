@@ -10,3 +10,19 @@ synth = "build/flow/1_synth.v"
 odb   = "build/flow/8_final.odb"
 def   = "build/flow/8_final.def"
 gds   = "build/flow/8_final.gds"
+
+# ------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "views/lpm.lef"
+built     = "build/views/lpm.lef"
+
+[[rebuilt]]
+committed = "views/lpm_*.lib"
+built     = "build/views/lpm_*.lib"
+
+[[rebuilt]]
+committed = "views/lpm_*.sdc"
+built     = "build/views/lpm_*.sdc"
