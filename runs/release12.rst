@@ -399,4 +399,5 @@ was not run on that block.
 - The layout audit finds 198 places on M2 where a signal lies 18 nm from a
   clock net with a non-default rule, against its 36 nm; their slack at the
   clock pins is not listed.
-- The views under `[[rebuilt]]`, the release run and the tag v1.2 are open.
+- The picture of a spare group, the release run and the tag v1.2 are open;
+  the views are committed under `[[rebuilt]]` from run 68.

@@ -69,8 +69,8 @@ spare repeaters, by 14.6 ps on three paths of the block that the ECO loads,
 with 9 corner spacing markers between its nets and kept nets (run 69).
 The ECO's sign-off in `make signoff` on run 68's block had not ended when
 these records were made. Open for release 1.2:
-the port skew and the workload power above, the ECO trial, the views under
-`[[rebuilt]]`, the release run and the tag. The records are in
+the port skew and the workload power above, the ECO trial, a picture of a
+spare group, the release run and the tag. The records are in
 runs/release12.rst (runs 58 to 70), and signoff/pending lists the misses.
 
 Release 1.1 is the signed-off block. `make signoff SIGNOFF_ARGS=--record`
@@ -237,7 +237,11 @@ it.
 ## Hand-off views
 
 `make views` builds each view from the routed block into `build/views` and
-checks it. `make reports` writes the routed block's reports into
+checks it. The views under 1 MB (LEF, Liberty, SDC) of the release 1.2
+candidate, run 68, are committed in views/ and named under `[[rebuilt]]`,
+so that sign-off compares them with each rebuild (`--only rebuilt` passed
+6 of 6 on run 68's build). The GDS, SPEF and netlists are larger and are
+not committed. `make reports` writes the routed block's reports into
 `build/reports`.
 
 | View | File |
