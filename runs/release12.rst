@@ -367,8 +367,17 @@ scan flops against 11,342 on the chains, which the count fails. No bad
 input of `make scan-shift-bad` covers the count yet. The idle-power report
 passed with its bad input refused.
 
-The ECO's steps of `make signoff` had not ended when the session closed,
-and its figures are not recorded.
+The ECO's steps of `make signoff` ran from commit 7f2045c on this block.
+The apply step placed the 26 gates, several of them in the group beside
+the register file, and the scratch route routed 77 nets in 1,656 s with no
+router marker. Every one of the 43,478 nets outside the ECO kept its NETS
+entry byte for byte. The ECO's sign-off had not ended when these records
+were made, but its frozen check had already failed, since the exceptions
+of signoff/lpm_eco.toml name the tie nets of the earlier change on run
+66's block (spare_g01_low, spare_g08_low and spare_g18_low, which this
+change does not take) and not spare_rf_low, which it does. The exception
+list must follow each change list, for example generated from the ECO's
+own net list.
 
 11. Late Port Registers (Run 70)
 ================================
@@ -392,7 +401,8 @@ was not run on that block.
   whole run of record.
 - The ECO trial fails its sign-off (runs 67 and 69): setup at SS on three
   paths that the ECO loads, corner spacing markers from the scratch route,
-  and 16 registers undecided in equiv.
+  and 16 registers undecided in equiv. On run 68's block its frozen
+  exceptions named the tie nets of the earlier change.
 - 3,079 of 11,342 scan flops have their SE strip beside a supply stack pad
   (layout audit of run 66); the cause is not removed at placement, and the
   route stage's reroute stays the safety net (one marker in run 68, cleared).
