@@ -163,7 +163,9 @@ just before W.
 ----------------
 
 The registers are listed below. Reset values are those after core reset; a
-cfg reset changes no register.
+cfg reset changes no register. ECC_LOCATION is given for the block with the
+change of the block specification, section 11.4, and for the base block
+without it.
 
 ========  ====================  ======  ==========  ================================
 Offset    Name                  Access  Reset       Content
@@ -186,7 +188,10 @@ Offset    Name                  Access  Reset       Content
                                                     error
 0x04C     ECC_UNCORR_COUNT      RO      0x00000000  level reads with an
                                                     uncorrectable error
-0x050     ECC_LOCATION          RO      0x00000000  last uncorrectable entry
+0x050     ECC_LOCATION          W1C     0x00000000  first uncorrectable entry,
+                                                    held until bit 31 is written
+                                                    with 1; on the base block
+                                                    RO, last uncorrectable entry
 0x054     STASH_USED            RO      0x00000000  stash occupancy per level
 0x100     HASH_MATRIX           RW      table       64 rows, section 4.4
 to 0x1FC
@@ -230,7 +235,8 @@ ECC_LOCATION.addr    7:0      word address
 ECC_LOCATION.slot    8        slot
 ECC_LOCATION.bank    9        bank
 ECC_LOCATION.level   11:10    level minus 1
-ECC_LOCATION.valid   31       a location has been captured
+ECC_LOCATION.valid   31       a location has been captured; a write of 1
+                              clears it, read-only on the base block
 STASH_USED.level1    4:0      valid stash entries of level 1
 STASH_USED.level2    12:8     valid stash entries of level 2
 STASH_USED.level3    20:16    valid stash entries of level 3
@@ -245,6 +251,15 @@ which a request is accepted, HIT_COUNT after the edge at which the result
 registers take a hit, and the error counters after the edge at which the E stage
 registers hold the errors. STASH_USED counts valid stash entries, the
 carry register excluded.
+
+On the block with the change of the block specification, section 11.4,
+ECC_LOCATION captures the location of an uncorrectable read only while valid
+is 0, and an uncorrectable read while valid is 1 is counted and leaves the
+location unchanged. A full-word write with bit 31 set clears valid and the
+location, and a write with bit 31 clear changes nothing. When such a write and
+a capture meet at one edge, the capture wins: the new location is stored and
+valid stays 1. On the base block every uncorrectable read writes its location
+and sets valid, and writes are ignored.
 
 4.4 Hash Matrices
 -----------------
@@ -409,18 +424,18 @@ RAW_READ finish against a RAW_DATA write    At one edge, the read data wins. A
                                             finish.
 counter increment against a read            A read returns the count before W.
 uncorrectable errors at several levels in   ECC_UNCORR_COUNT adds one per
-one cycle                                   level, and ECC_LOCATION takes the
-                                            entry of the lowest level. Within a
-                                            level it takes the first such entry
-                                            in the order bank 0 slot 0, bank 0
-                                            slot 1, bank 1 slot 0, bank 1 slot
-                                            1.
-error counters against engine reads and     The number of reads that a command
-CLEAR                                       makes, and whether a lookup that a
-                                            clear forces to a miss is counted,
-                                            are free (block specification,
-                                            section 5.5), so counts are given
-                                            as a range there.
+one cycle                                   level, and ECC_LOCATION, when it
+                                            captures, takes the entry of the
+                                            lowest level. Within a level it
+                                            takes the first such entry in the
+                                            order bank 0 slot 0, bank 0 slot 1,
+                                            bank 1 slot 0, bank 1 slot 1.
+error counters against engine reads and     Engine reads are counted by the
+CLEAR                                       rule of the block specification,
+                                            section 5.5. Whether a lookup that
+                                            a clear forces to a miss is counted
+                                            is free, so counts over the clear
+                                            window are a range.
 ==========================================  ====================================
 
 6. AXI4-Lite Slave
@@ -471,7 +486,11 @@ core reset with an access held              An access that the register file
                                             and it is answered with SLVERR once
                                             all its channels are accepted (a
                                             write whose data is still missing
-                                            is answered after the data arrives).
+                                            is answered after the data
+                                            arrives). An access whose last
+                                            channel is accepted at an edge that
+                                            sees the core reset request is
+                                            withdrawn at that edge.
 core reset with an access performed         An access performed before the
                                             register file saw the reset request
                                             is answered normally with OKAY.
@@ -484,7 +503,10 @@ cfg reset, no access in the slave           Every ready is low after each
                                             cfg_clk edge that sees the cfg
                                             reset request or the cfg reset.
 cfg reset with an access handed over        The access completes in the register
-                                            file; its response is lost.
+                                            file; its response is lost. This
+                                            includes an access handed over at
+                                            the edge that sees the cfg reset
+                                            request.
 cfg reset during lookups or a command       Both continue. The register file
                                             keeps its values, and the command's
                                             result can be read once the slave
@@ -509,4 +531,5 @@ first access after a cfg reset              The readies rise at C1+4, when the
 In shift mode scan_en is 1, both clock ports are driven at 10 ns, and each
 scan_in bit shifts through one chain to scan_out. While scan_en is 1, every
 SRAM's ce_in and we_in are held low and every clock gate passes the clock. In
-functional mode scan_en is 0.
+functional mode scan_en is 0. The flops take the shifted pattern, so after
+shift mode both resets must be applied before functional use.

@@ -84,8 +84,9 @@ counts of section 9.
 Each level has two single-port banks, bank 0 and bank 1, each one
 ``fakeram_256x128`` with 256 words of 128 bits. A word holds two 64-bit
 entries: slot 0 in bits 63:0 and slot 1 in bits 127:64. A level holds 1,024
-entries and the table 4,096. The macro has no write mask, so every entry write
-is a read-modify-write of the whole word.
+entries and the table 4,096. An insert can end in TABLE_FULL before a level is
+full, and no occupancy is guaranteed. The macro has no write mask, so every
+entry write is a read-modify-write of the whole word.
 
 2.2 Entry Format
 ----------------
@@ -279,11 +280,29 @@ A clear takes every slot of every level (section 5.6). Under sustained full
 load there is no idle slot at a level that every lookup reads, and a command
 waits (STATUS.waiting).
 
-Each write is a read-modify-write: the word is read in an earlier slot of the
-same command, and no other writer can change it in between. The slot that is
-not replaced is written back as read: re-encoded after correction when it was
-correct or corrected, and as its raw 64 bits when it was uncorrectable. A
-read-modify-write therefore never turns a corrupted entry into a valid one.
+Each entry write is a read-modify-write: the word is read by the command's
+read just before the write, and no other writer can change it in between.
+RAW_WRITE writes its word with no read. The slot that is not replaced is
+written back as read: re-encoded after correction when it was correct or
+corrected, and as its raw 64 bits when it was uncorrectable. A
+read-modify-write therefore never turns an entry with one or two flipped bits
+into a valid entry with other data.
+
+Each access takes one idle slot of the command's level. The table below gives
+the most accesses of each command.
+
+=========  ===================  ================================================
+Command    Accesses at most     Content
+=========  ===================  ================================================
+INSERT     3 x KICK_LIMIT + 3   the key read, the reads of the search, the key
+                                read after the search, a write and a read for
+                                each kick, and the last write
+DELETE     2 x STASH_DEPTH + 2  the key read, the write that removes the entry,
+                                and a key read and a write for each stash entry
+                                drained
+RAW_READ   1                    the address read
+RAW_WRITE  1                    the write
+=========  ===================  ================================================
 
 A free slot is an entry with valid = 0 that is not uncorrectable. Free slots
 are searched in the order bank 0 slot 0, bank 0 slot 1, bank 1 slot 0, bank 1
@@ -298,7 +317,8 @@ insert-or-replace.
 
 1. Search: a key read of K. When K matches a bank entry, that entry is
    overwritten in place at one write edge (result REPLACED). When it matches a
-   stash entry, that stash entry is overwritten at one edge (REPLACED).
+   stash entry, that stash entry is overwritten at one edge (REPLACED). With
+   several matches, the first in the order of section 4.3.
 2. Place: when one of K's two buckets has a free slot, the first free slot
    takes the entry (INSERTED, 0 kicks).
 3. Kick chain: otherwise the entry E = K is pushed into bank 0 at word a =
@@ -339,7 +359,8 @@ free slot is followed by one more key read of K before the chain is written.
 
 A delete of key K is a key read. When K matches a bank entry, the entry is
 written as all zeros (DELETED). When it matches a stash entry, that stash entry
-is invalidated (DELETED). Otherwise the result is NOT_FOUND.
+is invalidated (DELETED). With several matches, the first in the order of
+section 4.3. Otherwise the result is NOT_FOUND.
 
 After a delete that removed an entry, the engine drains the stash of that
 level before the command completes. Each valid stash entry S, in index order,
@@ -358,17 +379,17 @@ Both are for test and error injection, and neither touches the stash.
 ------------------
 
 Every read of a level, by a lookup or by the engine, that finds at least one
-entry with a corrected error increments ECC_CORRECTED_COUNT by one. The number
-of engine reads that a command makes (re-reads before writes, the chain after
-a search) is not specified, and neither is whether a lookup whose result a
-clear forces to a miss is counted, so software and tests take the counts from
-engine reads and from the clear window as a range. Every such
-read that finds at least one uncorrectable entry increments
-ECC_UNCORR_COUNT by one and writes the location of the first such entry
-(bank 0 slot 0 first, as in section 5.1) into ECC_LOCATION. When several levels
-report in one cycle, each counter adds one per level and the lowest level's
-location is kept. The stash and carry register hold decoded entries in flops
-and have no check bits.
+entry with a corrected error increments ECC_CORRECTED_COUNT by one. Every such
+read that finds at least one uncorrectable entry increments ECC_UNCORR_COUNT
+by one and writes the location of the first such entry (bank 0 slot 0 first,
+as in section 5.1) into ECC_LOCATION. When several levels report in one cycle,
+each counter adds one per level and the lowest level's location is kept. The
+stash and carry register hold decoded entries in flops and have no check bits.
+
+The engine makes only the reads of sections 5.2 to 5.4, each counted once.
+RAW_READ's read counts and RAW_WRITE makes none. Whether a lookup whose result
+a clear forces to a miss is counted is not specified, so tests take the counts
+over the clear window as a range.
 
 5.6 Clear
 ---------
@@ -1012,10 +1033,10 @@ Software needs the first uncorrectable entry, not the last. In a later
 release ECC_LOCATION will hold the first location it captures until software
 writes 1 to its valid bit (bit 31, write-one-to-clear). A full-word write to
 0x050 with bit 31 set clears valid and the location reads zero, and a write
-with bit 31 clear changes nothing. When a clear and a capture meet at one core_clk edge, the capture
-wins: the new location is stored and valid stays 1, so no error found after
-software read the register is lost. ECC_UNCORR_COUNT keeps counting every
-uncorrectable read.
+with bit 31 clear changes nothing. When a clear and a capture meet at one
+core_clk edge, the capture wins: the new location is stored and valid stays 1.
+An uncorrectable read while valid is 1 is counted in ECC_UNCORR_COUNT and
+leaves the location unchanged.
 
 The change is made as a metal-only ECO on the routed block. Its RTL and
 testbench changes are patches applied to copies, the patched RTL is
