@@ -378,7 +378,7 @@ views: $(VIEW_CHECK_TARGETS)
 # is fault:part:word, the word being one that the FAIL line must hold.
 VIEW_FAULTS := port:abstract:rsp_hit supply:abstract:VSS empty:abstract:lpm_FF.lib pins:abstract:VDD \
                filler:netlist:FILLER spef:netlist:rsp_hit physical:physical:lacks sdc:sdc_func:rsp_hit \
-               gds_layer:gds:M8 gds_top:gds:lpm_top
+               scan_en:sdc_shift:port gds_layer:gds:M8 gds_top:gds:lpm_top
 
 views-bad: $(VIEW_FILES)
 	$(call run_view,damage,VIEWS_STEP=damage)

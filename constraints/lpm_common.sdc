@@ -46,8 +46,23 @@ set_timing_derate -cell_delay -late  1.10 [get_lib_cells */fakeram_256x128]
 
 # the flow leaves scan_en free, so that shift paths get hold repair too
 if {!([info exists ::lpm_scan_en_free] && $::lpm_scan_en_free)} {
-    # scan_en is held by the mode, low in func and high in shift
-    set_case_analysis $lpm_scan_en [get_ports scan_en]
+    if {$lpm_scan_en} {
+        # Shift mode holds scan_en high at the scan flops' SE pins, not at
+        # the port. OpenSTA turns a clock gate whose test enable is held
+        # high into one that passes only the falling edge, which would
+        # leave every register behind a gate untimed. The gates pass the
+        # clock in shift either way.
+        set scan_enables {}
+        foreach flop [get_cells -quiet -filter "ref_name =~ SDFH*" *] {
+            if {[string match spare_* [get_full_name $flop]]} continue
+            lappend scan_enables [get_pins -of_objects $flop -filter "lib_pin_name == SE"]
+        }
+        if {![llength $scan_enables]} { error "no scan flop to hold scan_en at" }
+        set_case_analysis 1 $scan_enables
+    } else {
+        # scan_en is held low in func mode
+        set_case_analysis 0 [get_ports scan_en]
+    }
 }
 
 # ------------------------------------------------------------------

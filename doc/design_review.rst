@@ -281,13 +281,17 @@ scripts.
        untimed in shift mode (19,972 unconstrained endpoints on the final
        block), and the report printed a dash.
      - medium
-     - The report's shift sessions hold scan_en high at the scan flops' SE
-       pins instead, and the report fails on any constrained port without a
-       figure, unless the timer gives a reason (integration notes 6.4).
-     - ``make reports`` and its bad input, which holds one gate's test
-       enable high in func mode.
-     - closed (every shift-mode port group has a figure on release 1.0's
-       block, worst hold 9.3 ps at FF)
+     - The shift-mode constraints hold scan_en high at the scan flops' SE
+       pins instead of the port, so sign-off, the reports and the hand-off
+       view lpm_shift.sdc time every chain hop. The report fails on any
+       constrained port without a figure, unless the timer gives a reason,
+       and on any scan input that is not a timed endpoint in shift mode; the
+       views check fails on a shift SDC that holds the port (integration
+       notes 6.4 and 6.5).
+     - ``signoff`` slack in shift mode; ``make reports`` and its bad inputs,
+       one gate's test enable held high in func mode and scan_en held at the
+       port in shift mode; ``make views-bad``.
+     - open until a routed block is signed off with these constraints
    * - R21
      - Detailed routing of the release 1.1 block (run 49) left one M3
        spacing marker of 14 nm between a supply via stack and a via on the

@@ -311,13 +311,14 @@ single values at the recorded slews and do not follow the slew at the top.
 Each clock-to-output table holds the latest arrival of its corner, which the
 top level uses for hold as well.
 
-The views cover func mode only. Shift-mode timing at the top level needs the
-netlist, the parasitics and constraints/lpm_shift.sdc. Note that OpenSTA 26Q2
+The Liberty views cover func mode only. Shift-mode timing at the top level
+needs the netlist, the parasitics and lpm_shift.sdc. Note that OpenSTA 26Q2
 turns a clock gate whose test enable is held high by case analysis into a
 gate that passes only the falling clock edge, so with scan_en held at the
-port every register behind a gate goes untimed in shift mode. The block's
-own shift-mode reports hold scan_en high at the SE pins of the scan flops
-instead, and the top level must do the same until its timer passes both
+port every register behind a gate goes untimed in shift mode. lpm_shift.sdc
+therefore holds scan_en high at the SE pins of the 11,342 scan flops, one
+set_case_analysis each, and leaves the port free. The top level must not
+hold scan_en at the block's port in shift mode until its timer passes both
 edges.
 
 VDD and VSS appear in the Liberty views as plain input pins without arcs,
@@ -337,9 +338,12 @@ with its direction on M4 or M5, VDD and VSS on M7 only with every supply shape
 on the north or south die edge, the die size of the DEF, and an obstruction on
 each layer from M1 to M7. Each netlist must read back and link, the logical
 one with no fill or tap cell, and the SPEF must annotate it. Each SDC must read
-back against the netlist, and the GDS must have the top cell lpm and no layer
-above M7. ``make views-bad`` makes ten faulty copies (a port, a supply or a
-Liberty view missing, a supply pin off the edges, fill in the logical netlist,
-a net missing from the SPEF, a physical netlist without supplies, a port
-missing from the SDC, an M8 shape and a wrong top cell in the GDS) and passes
-only when the check refuses each of them and names the fault.
+back against the netlist, lpm_func.sdc must hold scan_en low at the port, and
+lpm_shift.sdc must hold the SE pin of every scan flop high and not the port.
+The GDS must have the top cell lpm and no layer above M7. ``make views-bad``
+makes eleven faulty copies (a port, a supply or a Liberty view missing, a
+supply pin off the edges, fill in the logical netlist, a net missing from the
+SPEF, a physical netlist without supplies, a port missing from the SDC,
+scan_en held at the port in lpm_shift.sdc, an M8 shape and a wrong top cell in
+the GDS) and passes only when the check refuses each of them and names the
+fault.

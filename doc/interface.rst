@@ -98,12 +98,15 @@ scan_out[15:0]     func   chain     out 40%          none     5 fF   as scan_in 
 =================  =====  ========  ===============  =======  =====  ==============================================================
 
 Drivers are ASAP7 cells of the R flavour (BUFx4_R is BUFx4_ASAP7_75t_R). In
-func mode scan_en is held low by case analysis, and in shift mode it is held
-high, so it has a budget in shift mode only. In func mode each scan_in and
-scan_out bit is timed against the clock of its own chain, which gives 400 ps on
-the fifteen core_clk chains and 800 ps on the cfg_clk chain. In shift mode the
-lookup and AXI4-Lite ports keep their func-mode budgets in ps, well inside the
-tester's 10 ns period.
+func mode scan_en is held low by case analysis at the port. In shift mode it
+is held high at the SE pins of the scan flops rather than at the port,
+because the timer turns a clock gate whose test enable is held high into one
+that passes only the falling edge. scan_en is then timed to the clock gates'
+test enables and the SRAM enables, and has a budget in shift mode only. In
+func mode each scan_in and scan_out bit is timed against the clock of its own
+chain, which gives 400 ps on the fifteen core_clk chains and 800 ps on the
+cfg_clk chain. In shift mode the lookup and AXI4-Lite ports keep their
+func-mode budgets in ps, well inside the tester's 10 ns period.
 
 3. Lookups
 ==========

@@ -837,11 +837,38 @@ if {$step eq "check" && [regexp {^sdc_(\w+)$} $part -> mode]} {
     if {![regexp {set lpm_scan_en\s+(\d)} $source -> scan_en] || [dict size $periods] != 2} {
         fail "constraints/lpm_$mode.sdc gives no clock periods or scan_en value"
     }
-    if {![regexp -line "^set_case_analysis $scan_en \\\[get_ports \\{scan_en\\}\\\]$" $text]} {
-        lappend problems "$file: scan_en is not held at $scan_en"
+    # scan_en is held low at the port in func mode, and high at every scan
+    # flop's SE pin in shift mode, so that the clock gates keep their arcs
+    set at_port [regexp -line {^set_case_analysis \d \[get_ports \{scan_en\}\]$} $text]
+    if {!$scan_en && ![regexp -line {^set_case_analysis 0 \[get_ports \{scan_en\}\]$} $text]} {
+        lappend problems "$file: scan_en is not held low at the port"
+    }
+    if {$scan_en && $at_port} { lappend problems "$file: scan_en is held at the port" }
+    set held_pins [dict create]
+    foreach {- pin} [regexp -all -line -inline {^set_case_analysis 1 \[get_pins \{(\S+)/SE\}\]$} $text] {
+        dict set held_pins [string map {\\ {}} $pin] 1
     }
 
     link_netlist $check_dir/lpm.v
+    if {$scan_en} {
+        set unheld {}
+        set scan_count 0
+        foreach flop [get_cells -filter "ref_name =~ SDFH*" *] {
+            set name [string map {\\ {}} [get_full_name $flop]]
+            if {[string match spare_* $name]} continue
+            incr scan_count
+            if {[dict exists $held_pins $name]} { dict unset held_pins $name } else { lappend unheld $name }
+        }
+        if {!$scan_count} { lappend problems "$check_dir/lpm.v: no scan flop" }
+        if {[llength $unheld]} {
+            lappend problems "$file: SE is not held high on [llength $unheld] of $scan_count scan flops: [first_names $unheld]"
+        }
+        if {[dict size $held_pins]} {
+            lappend problems "$file: SE is held on [dict size $held_pins] cells that are not scan flops: [first_names [dict keys $held_pins]]"
+        }
+    } elseif {[dict size $held_pins]} {
+        lappend problems "$file: SE is held high on [dict size $held_pins] pins in a mode with scan_en low"
+    }
     read_sdc_strict $file
     dict for {name period} $periods {
         set clock [get_clocks -quiet $name]
@@ -994,13 +1021,20 @@ if {$step eq "damage"} {
     if {[llength $kept] == [llength $lines]} { fail "no output delay on rsp_hit in lpm_func.sdc" }
     write_damaged sdc lpm_func.sdc [join $kept "\n"]
 
+    # scan_en held at the port in shift mode, which leaves the gated flops untimed
+    set lines [split [read_text $views_dir/lpm_shift.sdc] "\n"]
+    set kept [lsearch -all -inline -not -regexp $lines {^set_case_analysis 1 \[get_pins \{\S+/SE\}\]$}]
+    if {[llength $kept] == [llength $lines]} { fail "no SE pin held in lpm_shift.sdc" }
+    write_damaged scan_en lpm_shift.sdc "[join $kept "\n"]\nset_case_analysis 1 \[get_ports {scan_en}\]\n"
+
     # layout, whose damaged copies scripts/views/gds.py writes
     foreach fault {gds_layer gds_top} { faulty_folder $fault }
 
     puts "faulty copies: bad_port (lpm_SS.lib without rsp_hit), bad_empty (empty lpm_FF.lib),\
           bad_supply (lpm.lef without VSS), bad_pins (lpm.lef with a VDD shape off the edges),\
           bad_filler (lpm.v with $name), bad_physical (lpm_physical.v without a tap),\
-          bad_spef (lpm.spef without rsp_hit), bad_sdc (lpm_func.sdc without the delays of rsp_hit)"
+          bad_spef (lpm.spef without rsp_hit), bad_sdc (lpm_func.sdc without the delays of rsp_hit),\
+          bad_scan_en (lpm_shift.sdc holding scan_en at the port)"
 }
 
 if {$step ni {lef slews lib netlist sdc check damage}} { fail "unknown step $step" }

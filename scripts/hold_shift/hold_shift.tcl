@@ -31,8 +31,7 @@ set design          lpm
 set unannotated_pct 1
 
 # mode, its SDC, whether scan_en is left free as the flow leaves it, and
-# the classes that must hold endpoints. In shift mode scan_en holds the
-# SRAMs' ce_in and we_in low, so no SRAM pin is timed there.
+# the classes that must hold endpoints
 set mode_table {
     func   {constraints/lpm_func.sdc   1  {scan_in register gate sram port_input port_scan_en port_scan_in port_output}}
     shift  {constraints/lpm_shift.sdc  0  {scan_in port_output}}

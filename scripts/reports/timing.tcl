@@ -49,6 +49,7 @@ set result_fields {
     clock   {5 {4}     {3 -}}
     port    {6 {}      {4 untimed}}
     untimed {6 {}      {}}
+    chain   {4 {2 3}   {}}
 }
 
 proc parse_result {file sides} {
@@ -66,6 +67,7 @@ proc parse_result {file sides} {
                 lassign $line - - group direction port reason
                 dict set parsed untimed $port [list $direction $reason]
             }
+            chain { dict set parsed chain [lrange $line 2 end] }
         }
     }
     foreach side $sides {
@@ -151,6 +153,8 @@ proc run_reports {work changes} {
             set sides [expr {$corner eq "SS" ? {max min} : {min}}]
             if {[catch {parse_result $work/logs/timing_$name.result $sides} parsed]} {
                 lappend failures "$name: $parsed"
+            } elseif {$mode eq "shift" && ![dict exists $parsed chain]} {
+                lappend failures "$name: the count of timed scan inputs is missing from the result"
             } else {
                 dict set results $mode $corner $parsed
             }
@@ -247,6 +251,14 @@ proc summary_table {results seconds database spef} {
         }
     }
     if {!$untimed} { lappend lines none }
+
+    if {[dict exists $results shift]} {
+        lappend lines "" "Scan inputs (SI) that are timed endpoints in shift mode." ""
+        dict for {corner parsed} [dict get $results shift] {
+            lassign [dict get $parsed chain] total timed
+            lappend lines [format "%-6s %6d of %d" $corner $timed $total]
+        }
+    }
     lappend lines "" "Sessions $seconds s, at most three side by side, [expr {[clock seconds] - $::script_start}] s\
         in all."
     return $lines

@@ -27,23 +27,6 @@ read_spef -corner $corner $spef
 set ::clock_tree_built 1
 read_constraints $sdc 0
 
-# In shift mode scan_en's case value would reach the test enable of every
-# clock gate, which this OpenSTA turns into a gate that passes only the
-# falling edge, so the registers behind the gates would go untimed. The
-# value is held on the scan flops' SE pins instead, and the gates, which
-# pass the clock in shift either way, keep their ordinary arc.
-if {$mode eq "shift"} {
-    unset_case_analysis [get_ports scan_en]
-    set scan_enables {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
-            lappend scan_enables [get_pins "[$inst getName]/SE"]
-        }
-    }
-    if {![llength $scan_enables]} { fail "no scan flop in $database" }
-    set_case_analysis 1 $scan_enables
-}
-
 proc slack_text {value} {
     return [expr {$value eq "" ? "-" : [format %.1f $value]}]
 }
@@ -106,7 +89,6 @@ proc untimed_reason {port direction} {
     global undelayed
     set pin [sta::get_port_pin $port]
     if {[dict exists $undelayed [get_full_name $port]]} { return "no delay in the constraints" }
-    if {$::mode eq "shift" && [get_full_name $port] eq "scan_en"} { return "held by case analysis at the scan flops" }
     if {[sta::pin_case_logic_value $pin] ne "X"} { return "held by case analysis" }
     if {[sta::pin_sim_logic_value $pin] ne "X"} { return "held constant" }
     if {$direction eq "in" && ![llength [find_timing_paths -from $port -unconstrained -group_path_count 1 \
@@ -178,6 +160,30 @@ foreach pattern $groups {
     }
 }
 
+# chain hops in shift mode: every scan flop's SI pin must be a timed endpoint
+set chain_lines {}
+if {$mode eq "shift"} {
+    set scan_inputs 0
+    foreach flop [get_cells -quiet -filter "ref_name =~ SDFH*" *] {
+        if {![string match spare_* [get_full_name $flop]]} { incr scan_inputs }
+    }
+    set unconstrained {}
+    foreach finding [sta::check_timing_cmd 0 0 0 0 1 0 0] {
+        foreach name [lrange $finding 1 end] {
+            set name [plain $name]
+            if {[string match */SI $name] && ![string match spare_* $name]} { lappend unconstrained $name }
+        }
+    }
+    if {!$scan_inputs} { lappend missing "no scan flop in $database" }
+    if {[llength $unconstrained]} {
+        lappend missing "[llength $unconstrained] of $scan_inputs scan inputs (SI) are untimed endpoints:\
+            [join [lrange $unconstrained 0 5] ", "][expr {[llength $unconstrained] > 6 ? ", ..." : ""}]"
+    }
+    lappend results [list chain min $scan_inputs [expr {$scan_inputs - [llength $unconstrained]}]]
+    lappend chain_lines "Scan inputs (SI) timed in shift mode: [expr {$scan_inputs - [llength $unconstrained]}]\
+        of $scan_inputs."
+}
+
 # ------------------------------------------------------------------
 # Report and results
 # ------------------------------------------------------------------
@@ -207,6 +213,8 @@ foreach side $sides {
 }
 lappend lines [string trimright $header]
 lappend lines {*}$port_lines
+
+if {[llength $chain_lines]} { lappend lines "" {*}$chain_lines }
 
 lappend lines "" "Ports with no timed path, and the timer's reason." ""
 lappend lines [format "%-18s %-4s %-6s %s" port dir check reason]
