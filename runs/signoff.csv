@@ -10,13 +10,13 @@ lpm,cell_area_without_spares_um2,7806.53
 lpm,core_area_um2,32348.9
 lpm,die_area_um2,35578.5
 lpm,excepted_endpoints,0
-lpm,exceptions,1
+lpm,exceptions,2
 lpm,hold_slack_ns,0.005445
 lpm,period_ns,1
 lpm,placed_cells_without_spares,42331
-lpm,power_mw,64.3683
+lpm,power_mw,64.3694
 lpm,setup_slack_ns,0.011698
-lpm,stdcell_power_mw,9.54875
+lpm,stdcell_power_mw,9.54988
 lpm,synth_cells,36767
-lpm,timed_endpoints,48206
+lpm,timed_endpoints,48450
 lpm,wire_length_um,514427

@@ -50,6 +50,7 @@ set result_fields {
     port    {6 {}      {4 untimed}}
     untimed {6 {}      {}}
     chain   {4 {2 3}   {}}
+    hop     {5 {2}     {}}
 }
 
 proc parse_result {file sides} {
@@ -68,6 +69,7 @@ proc parse_result {file sides} {
                 dict set parsed untimed $port [list $direction $reason]
             }
             chain { dict set parsed chain [lrange $line 2 end] }
+            hop   { dict set parsed hop $side [lrange $line 2 end] }
         }
     }
     foreach side $sides {
@@ -155,6 +157,9 @@ proc run_reports {work changes} {
                 lappend failures "$name: $parsed"
             } elseif {$mode eq "shift" && ![dict exists $parsed chain]} {
                 lappend failures "$name: the count of timed scan inputs is missing from the result"
+            } elseif {$mode eq "shift" && [llength [dict keys [dict get [dict merge {hop {}} $parsed] hop]]] \
+                != [llength $sides]} {
+                lappend failures "$name: the worst chain hop is missing from the result"
             } else {
                 dict set results $mode $corner $parsed
             }
@@ -253,10 +258,14 @@ proc summary_table {results seconds database spef} {
     if {!$untimed} { lappend lines none }
 
     if {[dict exists $results shift]} {
-        lappend lines "" "Scan inputs (SI) that are timed endpoints in shift mode." ""
+        lappend lines "" "Scan inputs (SI) that are timed endpoints in shift mode, and the worst chain hop to\
+            one (Q or QN to SI) on each side." ""
+        lappend lines [format "%-6s %15s %9s %9s  %s" corner "timed SI" setup hold "worst hold hop"]
         dict for {corner parsed} [dict get $results shift] {
             lassign [dict get $parsed chain] total timed
-            lappend lines [format "%-6s %6d of %d" $corner $timed $total]
+            set setup [expr {[dict exists $parsed hop max] ? [lindex [dict get $parsed hop max] 0] : "-"}]
+            lassign [dict get $parsed hop min] hold from to
+            lappend lines [format "%-6s %15s %9s %9s  %s" $corner "$timed of $total" $setup $hold "$from to $to"]
         }
     }
     lappend lines "" "Sessions $seconds s, at most three side by side, [expr {[clock seconds] - $::script_start}] s\

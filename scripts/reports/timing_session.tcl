@@ -163,10 +163,12 @@ foreach pattern $groups {
 # chain hops in shift mode: every scan flop's SI pin must be a timed endpoint
 set chain_lines {}
 if {$mode eq "shift"} {
-    set scan_inputs 0
+    set scan_pins {}
     foreach flop [get_cells -quiet -filter "ref_name =~ SDFH*" *] {
-        if {![string match spare_* [get_full_name $flop]]} { incr scan_inputs }
+        if {[string match spare_* [get_full_name $flop]]} continue
+        lappend scan_pins [get_pins -of_objects $flop -filter "lib_pin_name == SI"]
     }
+    set scan_inputs [llength $scan_pins]
     set unconstrained {}
     foreach finding [sta::check_timing_cmd 0 0 0 0 1 0 0] {
         foreach name [lrange $finding 1 end] {
@@ -182,6 +184,23 @@ if {$mode eq "shift"} {
     lappend results [list chain min $scan_inputs [expr {$scan_inputs - [llength $unconstrained]}]]
     lappend chain_lines "Scan inputs (SI) timed in shift mode: [expr {$scan_inputs - [llength $unconstrained]}]\
         of $scan_inputs."
+
+    # the worst chain hop, Q or QN to SI, on each side
+    foreach side $sides {
+        set path_ends [expr {$scan_inputs ? [find_timing_paths -to $scan_pins -path_delay $side \
+            -group_path_count 1 -endpoint_path_count 1 -sort_by_slack] : {}}]
+        if {![llength $path_ends]} {
+            lappend missing "no timed [dict get $side_name $side] path ends at a scan input"
+            continue
+        }
+        set path_end [lindex $path_ends 0]
+        set slack [get_property $path_end slack]
+        set from [plain [get_full_name [get_property $path_end startpoint]]]
+        set to [plain [get_full_name [get_property $path_end endpoint]]]
+        lappend results [list hop $side [slack_text $slack] $from $to]
+        lappend chain_lines "Worst [dict get $side_name $side] slack at a scan input: [slack_text $slack] ps,\
+            $from to $to."
+    }
 }
 
 # ------------------------------------------------------------------
