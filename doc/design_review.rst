@@ -291,7 +291,9 @@ scripts.
      - ``signoff`` slack in shift mode; ``make reports`` and its bad inputs,
        one gate's test enable held high in func mode and scan_en held at the
        port in shift mode; ``make views-bad``.
-     - open until a routed block is signed off with these constraints
+     - closed (run 73 signed off with these constraints, shift-mode hold
+       +10.9 / +8.5 / +5.4 ps at SS / TT / FF; 11,342 of 11,342 scan inputs
+       timed, worst chain hop +8.5 ps at FF, run 75)
    * - R21
      - Detailed routing of the release 1.1 block (run 49) left one M3
        spacing marker of 14 nm between a supply via stack and a via on the
@@ -329,10 +331,10 @@ scripts.
        near them, and the spares' power is held to 50 uW at SS. The area
        goal is split into cells other than spares and all cells.
      - ``make idle-power`` on the first routed block with spares (run 66)
-       and on the block of record (run 68).
+       and on the blocks of record (runs 68 and 73).
      - open (spares 28.4 uW in workload and 3.9 uW idle at SS, area 7,806.5
        and 7,854.1 um2, but the workload power of all standard cells is
-       15.148 mW against 15.110 mW, run 68)
+       15.150 mW against 15.110 mW, run 73)
    * - S3
      - The ECC_LOCATION change needs more than a few gates as the RTL
        stood, since one clock gate clocked the error count and the

@@ -46,7 +46,12 @@ routed database, run 53 tried a larger hold margin at global route on run
 49's tree, run 54 is ``make signoff`` from an empty build folder on a clean
 clone of ee2a5e9, moved to 40d1607 before its scripts ran, run 55 is ``make
 ci``, and runs 56 and 57 are the release run and ``make signoff`` on
-clean clones of release 1.1 (0b1dfa5) with run 54's build folder.
+clean clones of release 1.1 (0b1dfa5) with run 54's build folder. Runs 58
+to 70 are the work of release 1.2 (record release12.rst). Runs 71 to 75
+time the shift mode's chain hops (record shift_timing.rst): run 73 is
+``make signoff`` from an empty build folder on a clean clone of c0c9ef2,
+moved to 23f145a before sign-off, and the hold figure of run 75 is the worst
+chain hop at FF.
 
 ===  ==========================================  ========  ========  =========  ========  ===  ==========  ===============  ======================
 Run  Stage                                       WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  Area (um2)  Cells            Record
@@ -121,5 +126,10 @@ Run  Stage                                       WNS (ps)  TNS (ps)  Hold (ps)  
 68   make signoff --record, 0c89bf8, one miss    +11.7     0         +5.4       0         0    7,854.1     -- / 42,773      release12.rst
 69   ECO with spare repeaters, run 66's block    -14.6               +3.3                 9                                 release12.rst
 70   ECO stage on run 68's route, port skew      +11.7     0         +5.4                 0                                 release12.rst
+71   shift constraints on the scan database                                                                                 shift_timing.rst
+72   make ci on a clean clone of c0c9ef2                                                                                    shift_timing.rst
+73   make signoff --record, c0c9ef2, passes      +11.7     0         +5.4       0         0    7,854.1     -- / 42,773      shift_timing.rst
+74   bad inputs of views and reports, run 73                                                                                shift_timing.rst
+75   report of chain hops on run 73's block                          +8.5                                                   shift_timing.rst
 ===  ==========================================  ========  ========  =========  ========  ===  ==========  ===============  ======================
 

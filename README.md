@@ -19,61 +19,79 @@ standard cells below.
 
 ## Status
 
-Release 1.2 (spare cells, metal-only ECO trial) is not signed off. Release
-1.1 stays the signed-off block. The run of record of release 1.2 so far is
-run 68, `make signoff SIGNOFF_ARGS=--record` on a clean clone of commit
-0c89bf8 from an empty build folder. The clone was moved during the run to
-344ac27, which adds the base-layer fingerprint of its own block, and then to
-7f2045c, which changes only the ECO's apply step, so that the fingerprint
-check and the ECO ran from those commits. Its sign-off gave `SIGNOFF FAIL
-lpm: 26 passed; failed: clocks` on one item: the port skew of core_clk in
-func mode at SS is 51.0 ps against 50 ps, on 2 of 133 port registers. Every
-other check passed, with setup +11.7 ps and hold +5.4 ps. Its figures are in
-runs/signoff.csv.
+The signed-off block is that of run 73: `make signoff
+SIGNOFF_ARGS=--record` on a clean clone of commit c0c9ef2 from an empty
+build folder. After the flow the clone was moved to 23f145a, which adds
+that block's hand-off views and base-layer fingerprint and removes the
+pending rows of the port skew, so that sign-off compared them. Its
+sign-off gave `SIGNOFF PASS lpm: 29 passed; not applicable: frozen,
+antenna, levels, faults, record`, with setup +11.7 ps at SS and hold
++10.9 / +8.5 / +5.4 ps at SS / TT / FF in func mode. The ECO stage's SLVT
+swaps of the two clock buffers above the late port register
+u_probe_l4.e_aux_fields[12] bring the port skew within 50 ps. Its figures
+are in runs/signoff.csv, and the record is runs/shift_timing.rst.
 
-The goals of release 1.2 on run 68's block:
+Shift mode holds scan_en high at the SE pins of the scan flops and not at
+the port, because OpenSTA turns a clock gate whose test enable is held
+high into one that passes only the falling edge. Sign-off, `make reports`
+and the hand-off constraints views/lpm_shift.sdc therefore time every
+chain hop, gated flops included. `make reports` fails when a scan input
+is not a timed endpoint in shift mode, and the views check fails when
+lpm_shift.sdc holds the port. Shift-mode figures of run 73's block, from
+sign-off and from the timing part of `make reports` (run 75):
 
-| Goal | Limit | Run 68 |
+| Shift mode | SS | TT | FF |
+|---|---|---|---|
+| Setup slack (sign-off) | +5,470.7 ps | +5,577.2 ps | +5,636.0 ps |
+| Hold slack (sign-off) | +10.9 ps | +8.5 ps | +5.4 ps |
+| Scan inputs that are timed endpoints (`make reports`) | 11,342 of 11,342 | 11,342 of 11,342 | 11,342 of 11,342 |
+| Worst hold of a chain hop, Q or QN to SI (`make reports`) | +25.2 ps | +16.9 ps | +8.5 ps |
+
+The worst shift-mode hold path is the func-mode one, since the functional
+data pins are timed in shift mode too. The worst chain hop joins two flops
+on different gated clock nets (u_hash_l2.h_payload[2] to
+u_stash_l3.g_entry[12].entry_data[0]).
+
+Release 1.2 (spare cells, metal-only ECO trial) is not complete, and v1.2
+is not tagged. The goals of release 1.2 on run 73's block:
+
+| Goal | Limit | Run 73 |
 |---|---|---|
 | Placed cells other than spares | at most 43,500 | 42,331 |
 | Their standard-cell area | at most 7,850 um2 | 7,806.5 um2 |
 | Standard-cell area with spares | at most 7,930 um2 | 7,854.1 um2 |
-| Hold cells (`make hold-buffers`) | at most 2,500 | 1,731 at global route |
-| Standard-cell workload power at SS (`make idle-power`) | at most 15.11 mW | 15.148 mW (missed) |
+| Hold cells (`make hold-buffers`) | at most 2,500 | 1,731 |
+| Standard-cell workload power at SS (`make idle-power`) | at most 15.11 mW | 15.150 mW (missed) |
 | Idle over workload power, SS / FF | at most 15% | 14.2% / 10.5% |
 | Spares' power at SS, workload / idle | at most 50 uW | 28.4 / 3.9 uW |
-| Port skew at SS | at most 50 ps | 51.0 ps (missed); clocks pass after the ECO stage's swaps of run 70 |
+| Port skew at SS | at most 50 ps | 39.6 ps |
 
 The block has 442 spare cells in 23 groups and a group beside the register
 file (specification, section 11), every row site within 19.71 um of each
 type, checked by `make spares`. Hold repair uses the HB delay cells, which
 halved the hold cells (run 65), and the clock tree moves far drivers to
 their registers and gives its delay buffers a smaller master (run 66).
+In run 73, `make idle-power` failed on the workload power above, and every
+other script of `make signoff` up to the ECO steps passed (floorplan check,
+four-state reset, scan shift of 16 chains, reports, hold cells, spares,
+layout audit, fingerprint check).
 
-The ECO stage now swaps the clock buffers above a late port register to
-their SLVT flavour. Repeated on run 68's routed database (run 70), it
-passed the clocks, slack, electrical and routing checks of `signoff run
---only`, with the same setup and hold, but no whole run of record has been
-made with it. In run 68, `make scan-shift` (whose 16 chains all shifted)
-and `make reports` failed because they took the spare flops and the spare
-power lines for faults; both now count the spares apart.
+![Routed lpm block, run 73](doc/lpm_route_run73.png)
 
-![Routed lpm block, run 68](doc/lpm_route_run68.png)
-
-The picture above is run 68's routed block, drawn by flow/image.py from its
+The picture above is run 73's routed block, drawn by flow/image.py from its
 final DEF.
 
 The metal-only ECO trial is not passed. On run 66's block its first
 version missed setup by 511.9 ps at SS (run 67), and the second, with
 spare repeaters, by 14.6 ps on three paths of the block that the ECO loads,
 with 9 corner spacing markers between its nets and kept nets (run 69).
-The ECO's sign-off in `make signoff` on run 68's block had not ended when
-these records were made. Open for release 1.2:
-the port skew and the workload power above, the ECO trial, a picture of a
-spare group, the release run and the tag. The records are in
-runs/release12.rst (runs 58 to 70), and signoff/pending lists the misses.
+The ECO steps of run 73's `make signoff` had not ended when these records
+were made. Open for release 1.2: the workload power above, the ECO trial,
+a picture of a spare group, the release run and the tag. The records are
+in runs/release12.rst (runs 58 to 70) and runs/shift_timing.rst (runs 71
+to 75), and signoff/pending lists the misses.
 
-Release 1.1 is the signed-off block. `make signoff SIGNOFF_ARGS=--record`
+Release 1.1 was signed off on the block of run 54. `make signoff SIGNOFF_ARGS=--record`
 from an empty build folder on a clean clone gave `SIGNOFF PASS lpm: 28
 passed`, and every project script passed (run 54). The clone began at
 commit ee2a5e9 and was moved to 40d1607 during global route, which changes
@@ -143,19 +161,21 @@ The table gives each target against release 1.0 (run 38 on commit c42b02c,
 the stages of release 1.0, dcad37d; clock report of run 37 and its clock
 power from run 43) and the signed-off block of release 1.1 (run 54, `make
 signoff` from an empty build folder on a clean clone, and `make
-clock-report` on its block), and the release 1.2 candidate (run 68, `make
-signoff SIGNOFF_ARGS=--record` on a clean clone of 0c89bf8, not signed
-off). Figures that include the SRAMs rest on the
+clock-report` on its block), and the signed-off block of run 73 (`make
+signoff SIGNOFF_ARGS=--record` on a clean clone of c0c9ef2, whose flow
+repeats run 68's block of the release 1.2 work up to detailed route; the
+rows marked not measured or not read were not made on either). Figures
+that include the SRAMs rest on the
 kit's typical-only SRAM view and are estimates.
 
-| Target | Specification | Release 1.0 (run 38) | Release 1.1 (run 54) | Release 1.2 candidate (run 68) |
+| Target | Specification | Release 1.0 (run 38) | Release 1.1 (run 54) | Run 73 (c0c9ef2) |
 |---|---|---|---|---|
 | Lookup rate | at least 1000 Mlookups/s | 1000 | 1000 | 1000 |
 | Latency | at most 23 cycles | 22 | 22 | 22 |
-| Sign-off | SIGNOFF PASS | PASS (28 passed) | PASS (28 passed) | FAIL (26 passed; port skew) |
+| Sign-off | SIGNOFF PASS | PASS (28 passed) | PASS (28 passed) | PASS (29 passed) |
 | core_clk setup, SS | 0 or better | +10.3 ps | +20.9 ps | +11.7 ps |
 | Hold, SS / TT / FF | 0 or better | +5.3 / +3.3 / +1.6 ps | +22.8 / +15.2 / +5.3 ps | +10.9 / +8.5 / +5.4 ps |
-| Port skew | at most 50 ps | 28.8 ps (SS) | 18.6 ps (SS) | 51.0 ps (SS), missed |
+| Port skew | at most 50 ps | 28.8 ps (SS) | 18.6 ps (SS) | 39.6 ps (SS) |
 | Clock pin slew, TT | at most 60 ps | 50.8 ps | 55.7 ps | 54.9 ps |
 | Register skew, core_clk, SS / TT / FF | 50 ps at SS (aim of release 1.1) | 79.2 / 55.6 / 44.7 ps | 52.0 / 46.3 / 42.8 ps | not measured |
 | Register latency, mean SS / FF | | 330.2 / 198.7 ps | 329.1 / 197.5 ps | 430.1 / 254.9 ps (sign-off's port skew mean) |
@@ -165,7 +185,7 @@ kit's typical-only SRAM view and are estimates.
 | Clock power, SS (sign-off, workload) | | 3.84 mW | 3.77 mW | not read |
 | Clock power, SS / FF (clock report, default activity) | | 9.98 / 16.64 mW | 10.24 / 17.08 mW | not measured |
 | Power, workload at SS (estimate) | | 64.59 mW, 9.76 mW of it standard cells | 64.36 mW, 9.53 mW of it standard cells | 64.37 mW, 9.55 mW of it standard cells |
-| Standard-cell workload power, SS (`make idle-power`) | below release 1.0's for 1.1 | 15.446 mW | 15.055 mW | 15.148 mW, missed (limit 15.110 mW) |
+| Standard-cell workload power, SS (`make idle-power`) | below release 1.0's for 1.1 | 15.446 mW | 15.055 mW | 15.150 mW, missed (limit 15.110 mW) |
 | Idle power | at most 15% of workload | 14.6% (SS), 11.2% (FF) | 14.7% (SS), 11.3% (FF) | 14.2% (SS), 10.5% (FF) |
 | Static IR drop, SS (estimate, SRAMs at 4 mW) | at most 2.5% | 2.22% (VDD), 2.21% (VSS) | 2.21% | 2.10% (VDD), 2.23% (VSS) |
 | Signal wire length | | 527,472 um | 520,087 um | 514,430 um |
@@ -190,19 +210,21 @@ lock,design,bench,coverage,mutants`, then the flow through placement and scan
 stitching from an empty build folder with its checks: the place check, the
 floorplan check and its bad inputs, the placed timing report, and `signoff run
 signoff/lpm.toml --early` on the stitched database, and `make route-fix-bad`.
-It took 658 s on a clean clone of commit 40d1607 beside other runs (run 55). `.ci/run` installs what it needs and
+It took 535 s in `.ci/run` on a clean clone of commit c0c9ef2 beside a flow run (run 72). `.ci/run` installs what it needs and
 calls it.
 
 `make signoff` builds everything from a clean checkout to GDS, then runs
-`signoff run signoff/lpm.toml` and the project's own scripts on the routed
-block: the floorplan check, `make fourstate`, `make scan-shift`, `make
-idle-power`, `make views`, `make reports` and `make hold-buffers`, which
-holds the final block to 2,500 hold buffers. It is outside CI. From an empty
-build folder the whole target took about 2 hours in run 54, with `.ci/run`
-beside it: the flow 91 minutes (clock tree 320 s, global route 967 s,
-detailed route 2,703 s and the reroute of its one marker 691 s on twelve
-threads, ECO stage 332 s), the sign-off command 917 s on eight jobs, and the
-scripts about 15 minutes.
+`make views`, `signoff run signoff/lpm.toml` and the project's own scripts
+on the routed block: the floorplan check, `make fourstate`, `make
+scan-shift`, `make idle-power`, `make reports`, `make hold-buffers` (at
+most 2,500 hold cells), `make spares`, `make layout-audit` and `make
+fingerprint-check`, and last the ECO trial (`make eco-changes eco-route`,
+`signoff run signoff/lpm_eco.toml` and `make eco-timing`). It is outside
+CI. From an empty build folder in run 73 the flow took 93 minutes (clock
+tree 363 s, global route 847 s, detailed route 2,906 s and its reroute 749 s
+on twelve threads), the views 9 minutes, the sign-off command about 20
+minutes on eight jobs, and the scripts before the ECO trial about 20
+minutes.
 `make signoff SIGNOFF_ARGS=--record` also writes runs/signoff.csv. The flow's
 stages are synthesis, floorplan, grid, placement, scan, clock tree, global
 route, detailed route, ECO, final and GDS. The route stage ends by routing
@@ -237,10 +259,10 @@ it.
 ## Hand-off views
 
 `make views` builds each view from the routed block into `build/views` and
-checks it. The views under 1 MB (LEF, Liberty, SDC) of the release 1.2
-candidate, run 68, are committed in views/ and named under `[[rebuilt]]`,
-so that sign-off compares them with each rebuild (`--only rebuilt` passed
-6 of 6 on run 68's build). The GDS, SPEF and netlists are larger and are
+checks it. The views under 1 MB (LEF, Liberty, SDC) of run 73's block
+are committed in views/ and named under `[[rebuilt]]`, so that sign-off
+compares them with each rebuild (6 of 6 in run 73). lpm_shift.sdc holds
+scan_en high at the SE pin of each of the 11,342 scan flops (919 KB). The GDS, SPEF and netlists are larger and are
 not committed. `make reports` writes the routed block's reports into
 `build/reports`.
 
