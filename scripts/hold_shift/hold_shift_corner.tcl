@@ -51,20 +51,6 @@ if {$spef ne ""} {
     read_constraints $sdc $free
     estimate_parasitics -global_routing
 }
-# With scan_en held high at the port, this OpenSTA passes only the falling
-# edge through the clock gates, so the value is held at the scan flops'
-# SE pins instead, as in the routed timing report.
-if {!$free && [string match *shift* $sdc]} {
-    unset_case_analysis [get_ports scan_en]
-    set scan_enables {}
-    foreach inst [[block] getInsts] {
-        if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
-            lappend scan_enables [get_pins "[$inst getName]/SE"]
-        }
-    }
-    if {![llength $scan_enables]} { fail "no scan flop in $database" }
-    set_case_analysis 1 $scan_enables
-}
 
 set start [clock seconds]
 sta::find_timing

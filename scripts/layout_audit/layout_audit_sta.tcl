@@ -21,20 +21,6 @@ read_spef -corner $corner $spef
 set ::clock_tree_built 1
 read_constraints constraints/lpm_$mode.sdc 0
 
-# With scan_en held high at the port, this OpenSTA passes only the falling
-# edge through the clock gates, so shift mode holds it at the scan flops'
-# SE pins instead, as the routed timing report does.
-if {$mode eq "shift"} {
-    unset_case_analysis [get_ports scan_en]
-    set scan_enables {}
-    foreach inst [[block] getInsts] {
-        if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
-            lappend scan_enables [get_pins "[$inst getName]/SE"]
-        }
-    }
-    if {![llength $scan_enables]} { fail "no scan flop in $database" }
-    set_case_analysis 1 $scan_enables
-}
 sta::find_timing
 puts "layout audit: $mode $corner timed in [expr {[clock seconds] - $start}] s"
 
