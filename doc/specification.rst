@@ -383,8 +383,10 @@ entry with a corrected error increments ECC_CORRECTED_COUNT by one. Every such
 read that finds at least one uncorrectable entry increments ECC_UNCORR_COUNT
 by one and writes the location of the first such entry (bank 0 slot 0 first,
 as in section 5.1) into ECC_LOCATION. When several levels report in one cycle,
-each counter adds one per level and the lowest level's location is kept. The
-stash and carry register hold decoded entries in flops and have no check bits.
+each counter adds one per level and the lowest level's location is kept. On
+the block with the change of section 11.4 the location is written only while
+ECC_LOCATION.valid is 0. The stash and carry register hold decoded entries in
+flops and have no check bits.
 
 The engine makes only the reads of sections 5.2 to 5.4, each counted once.
 RAW_READ's read counts and RAW_WRITE makes none. Whether a lookup whose result
@@ -507,7 +509,8 @@ exchange ack, command start, rejected flag  req or ack of the exchange
 lookup, hit and corrected counters          their count events (one gate each)
 uncorrectable counter                       an uncorrectable read at any level
 ECC_LOCATION (location and valid)           an uncorrectable read at any level,
-                                            on a gate of its own
+                                            on a gate of its own (section 11.4
+                                            for the changed block)
 insert engine state and command context     STATUS.busy or a command start
 AXI slave channel and response state        a valid, a low ready, or a reset or
                                             reset request of either domain
