@@ -9,10 +9,10 @@ protected entries, a stash per level, and an insert engine that software drives
 over AXI4-Lite. The block `lpm` is one flat level on ASAP7 with the metal stack
 reduced to M1-M7.
 
-![Routed lpm block](doc/lpm_route.png)
+![Routed lpm block, run 73](doc/lpm_route_run73.png)
 
-The picture is the signed-off block of release 1.1 (run 54), drawn by the
-flow's image script (flow/image.py) from its final DEF: the eight SRAMs
+The picture is the signed-off block of run 73, drawn by the flow's image
+script (flow/image.py) from its final DEF: the eight SRAMs
 along the north edge in mirrored pairs around four 20 um pin channels, the
 M7 supply straps every 2.7 um running to the north and south edges, and the
 standard cells below.
@@ -75,11 +75,6 @@ In run 73, `make idle-power` failed on the workload power above, and every
 other script of `make signoff` up to the ECO steps passed (floorplan check,
 four-state reset, scan shift of 16 chains, reports, hold cells, spares,
 layout audit, fingerprint check).
-
-![Routed lpm block, run 73](doc/lpm_route_run73.png)
-
-The picture above is run 73's routed block, drawn by flow/image.py from its
-final DEF.
 
 The metal-only ECO trial is not passed. On run 66's block its first
 version missed setup by 511.9 ps at SS (run 67), and the second, with
