@@ -48,7 +48,7 @@ proc read_report {file database} {
 
     if {![dict exists $report checks slack]} { stop "$file has no slack check" }
     set slack [dict get $report checks slack]
-    if {![dict exists $slack status] || [dict get $slack status] ni {pass fail}} {
+    if {![dict exists $slack status] || [dict get $slack status] ni {pass fail open}} {
         stop "the slack check in $file did not run to the end: [join [lmap item [dict get $slack items] {
             dict get $item text }] {; }]"
     }
@@ -66,9 +66,14 @@ proc read_report {file database} {
                 if {![regexp {^([-+]?[0-9]+(?:\.[0-9]+)?(?:[eE][-+]?[0-9]+)?) ns\M} $text -> value]} {
                     stop "unparsed slack item $name in $file: '$text'"
                 }
-                # the run's own figure, where it has one, must agree
+                # the run's own figure, where it has one, must agree to the
+                # digits that the item's text gives
                 set figure ${kind}_slack_${mode}_${corner}_ns
-                if {[dict exists $figures $figure] && abs([dict get $figures $figure] - $value) > 1e-6} {
+                set tolerance [expr {abs($value) * 1e-4 + 1e-9}]
+                if {[regexp {^[-+]?[0-9]+\.([0-9]+)$} $value -> fraction]} {
+                    set tolerance [expr {0.5 * pow(10, -[string length $fraction]) + 1e-9}]
+                }
+                if {[dict exists $figures $figure] && abs([dict get $figures $figure] - $value) > $tolerance} {
                     stop "$name in $file gives $value ns and the figure $figure [dict get $figures $figure] ns"
                 }
                 dict set values $name [expr {$value * 1000.0}]
