@@ -47,11 +47,13 @@ routed database, run 53 tried a larger hold margin at global route on run
 clone of ee2a5e9, moved to 40d1607 before its scripts ran, run 55 is ``make
 ci``, and runs 56 and 57 are the release run and ``make signoff`` on
 clean clones of release 1.1 (0b1dfa5) with run 54's build folder. Runs 58
-to 70 are the work of release 1.2 (record release12.rst). Runs 71 to 75
+to 70 are the work of release 1.2 (record release12.rst). Runs 71 to 77
 time the shift mode's chain hops (record shift_timing.rst): run 73 is
 ``make signoff`` from an empty build folder on a clean clone of c0c9ef2,
-moved to 23f145a before sign-off, and the hold figure of run 75 is the worst
-chain hop at FF.
+moved to 23f145a before sign-off, the hold figure of run 75 is the worst
+chain hop at FF, run 76 is the ECO trial on run 73's block (DRC column: its
+routing markers), and run 77 is sign-off of run 73's block with the
+records of commit 7aa8387.
 
 ===  ==========================================  ========  ========  =========  ========  ===  ==========  ===============  ======================
 Run  Stage                                       WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  Area (um2)  Cells            Record
@@ -131,5 +133,7 @@ Run  Stage                                       WNS (ps)  TNS (ps)  Hold (ps)  
 73   make signoff --record, c0c9ef2, passes      +11.7     0         +5.4       0         0    7,854.1     -- / 42,773      shift_timing.rst
 74   bad inputs of views and reports, run 73                                                                                shift_timing.rst
 75   report of chain hops on run 73's block                          +8.5                                                   shift_timing.rst
+76   ECO trial of run 73, eco-timing mended      -35.1               +5.2                 5                                 shift_timing.rst
+77   sign-off of run 73's block at 7aa8387       +11.7     0         +5.4                 0    7,854.1     -- / 42,773      shift_timing.rst
 ===  ==========================================  ========  ========  =========  ========  ===  ==========  ===============  ======================
 

@@ -12,7 +12,7 @@ scan_en high at the port, which reaches the test enable of every clock gate,
 so any timer that read them as written left the registers behind the gates
 untimed in shift mode. That covers the hand-off view lpm_shift.sdc and the
 reports. Commit c0c9ef2 holds scan_en high at the SE pins of the scan flops
-instead and leaves the port free. This record covers runs 71 to 75.
+instead and leaves the port free. This record covers runs 71 to 77.
 
 1. The Constraints on the Scan Database (Run 71)
 ================================================
@@ -118,3 +118,51 @@ FF      11,342 / 11,342                    +8.5 ps         same
 The worst hop joins two flops on different gated clock nets, the case in
 which a late capture clock would take the hold margin, and holds by
 8.5 ps at FF. No hop needed repair.
+
+6. The ECO Trial in Run 73 (Run 76)
+===================================
+
+The last steps of run 73's `make signoff` are the ECO trial on its block.
+`make eco-changes eco-route` wired 26 gates onto spares and routed 77 nets
+again in 1,638 s, adding 1,864 um of wire, with the other 43,478 nets kept
+identical. `signoff run signoff/lpm_eco.toml` gave `SIGNOFF FAIL lpm_eco
+(not signed off): 24 passed; failed: drc, record; open: equiv, frozen,
+routing, slack`:
+
+- slack: setup -35.1 ps at func SS, 16 of 24,016 endpoints missing by
+  254.5 ps in all, worst u_axi.xfer_addr[3] to u_regs.xfer_rdata[11]
+- routing: 5 corner spacing markers on M3 between ECO nets and kept nets
+- drc: one M3.S.6 corner-to-corner spacing marker at (142.59, 44.25) um
+- frozen: 7 of 17 items, the exceptions naming the tie nets of the change
+  on run 66's block rather than spare_rf_low
+- equiv: 16 of 11,342 registers undecided
+- record: no row of lpm_eco in runs/signoff.csv
+
+Its clocks check passes on this start block. `make eco-timing` then
+stopped on a mismatch in its own reading: the slack item's text gives five
+digits (0.24698 ns) and the run's figure six (0.246983 ns). With the
+comparison held to the item's digits and an open slack check accepted
+(commit 7aa8387), it gave on run 73's build (run 76), in ps:
+
+======  ======  ===========  =========  ======  ==========  ========  ======
+Mode    Corner  Setup start  Setup ECO  Change  Hold start  Hold ECO  Change
+======  ======  ===========  =========  ======  ==========  ========  ======
+func    SS      11.7         -35.1      -46.8   10.9        10.4      -0.5
+func    TT      247.0        246.8      -0.2    8.5         8.2       -0.3
+func    FF      302.0        301.9      -0.1    5.4         5.2       -0.2
+shift   SS      5,470.7      5,471.1    +0.4    10.9        10.4      -0.5
+shift   TT      5,577.2      5,576.6    -0.6    8.5         8.2       -0.3
+shift   FF      5,636.0      5,635.6    -0.4    5.4         5.2       -0.2
+======  ======  ===========  =========  ======  ==========  ========  ======
+
+and failed on the ECO's setup slack, as it must. The ECO trial's misses
+stand in signoff/pending with these figures.
+
+7. Sign-off at the Records' Commit (Run 77)
+===========================================
+
+`signoff run signoff/lpm.toml` on run 73's build with the tree of commit
+7aa8387, which holds run 73's runs/signoff.csv, gave `SIGNOFF PASS lpm: 30
+passed; not applicable: frozen, antenna, levels, faults` in 907 s on eight
+jobs. The record check passed 23 of 23 figures, and the slack, clocks and
+rebuilt views were as in run 73.

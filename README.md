@@ -30,6 +30,9 @@ antenna, levels, faults, record`, with setup +11.7 ps at SS and hold
 swaps of the two clock buffers above the late port register
 u_probe_l4.e_aux_fields[12] bring the port skew within 50 ps. Its figures
 are in runs/signoff.csv, and the record is runs/shift_timing.rst.
+`signoff run signoff/lpm.toml` on the same block with the tree of commit
+7aa8387, which holds those figures, gave `SIGNOFF PASS lpm: 30 passed`,
+the record check included (run 77).
 
 Shift mode holds scan_en high at the SE pins of the scan flops and not at
 the port, because OpenSTA turns a clock gate whose test enable is held
@@ -76,15 +79,22 @@ other script of `make signoff` up to the ECO steps passed (floorplan check,
 four-state reset, scan shift of 16 chains, reports, hold cells, spares,
 layout audit, fingerprint check).
 
-The metal-only ECO trial is not passed. On run 66's block its first
-version missed setup by 511.9 ps at SS (run 67), and the second, with
-spare repeaters, by 14.6 ps on three paths of the block that the ECO loads,
-with 9 corner spacing markers between its nets and kept nets (run 69).
-The ECO steps of run 73's `make signoff` had not ended when these records
-were made. Open for release 1.2: the workload power above, the ECO trial,
-a picture of a spare group, the release run and the tag. The records are
-in runs/release12.rst (runs 58 to 70) and runs/shift_timing.rst (runs 71
-to 75), and signoff/pending lists the misses.
+The metal-only ECO trial is not passed. On run 73's block, the ECO steps
+of `make signoff` wired 26 gates onto spares and routed 77 nets again
+(1,864 um of wire added, 43,478 nets kept identical). Its sign-off gave
+`SIGNOFF FAIL lpm_eco: 24 passed; failed: drc, record; open: equiv,
+frozen, routing, slack`. Setup is -35.1 ps at func SS on 16 endpoints that
+the ECO loads, against +11.7 ps on the start block, while hold and shift
+mode stay within 0.6 ps of the start (`make eco-timing`, run 76). Five
+corner spacing markers on M3 and one M3.S.6 marker lie between ECO nets and
+kept nets, 16 registers are undecided in equivalence, and the frozen
+check's exceptions name the tie nets of an earlier change. Open for
+release 1.2: the workload power above, the ECO trial, a picture of a spare
+group, the release run and the tag. `make signoff` therefore fails on
+`make idle-power`, the ECO's sign-off and `make eco-timing`, while the
+block's own sign-off passes. The records are in runs/release12.rst (runs
+58 to 70) and runs/shift_timing.rst (runs 71 to 77), and signoff/pending
+lists the misses.
 
 Release 1.1 was signed off on the block of run 54. `make signoff SIGNOFF_ARGS=--record`
 from an empty build folder on a clean clone gave `SIGNOFF PASS lpm: 28
