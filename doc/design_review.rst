@@ -20,7 +20,7 @@ sign-off runs of the runs table (run 16 on the first routed block and run 22 on
 the rebuilt one), of the sign-off IR run with the grid fed at the strap ends
 (run 17), of the idle-power script (run 18, and run 32 on the block rebuilt
 for closure), of the bench, coverage and mutants on the frozen RTL of
-commit b467e36 (run 33), and of ``make signoff`` on the signed-off block,
+commit b467e36 (run 33), and of ``make signoff`` on the signed-off block of release 1.0,
 which ran the complete sign-off and the project's scripts (run 38).
 
 The clock enables of the register file, the insert engine and the AXI slave
@@ -291,7 +291,8 @@ scripts.
      - ``signoff`` slack in shift mode; ``make reports`` and its bad inputs,
        one gate's test enable held high in func mode and scan_en held at the
        port in shift mode; ``make views-bad``.
-     - closed (run 73 signed off with these constraints, shift-mode hold
+     - closed (run 73's block passed its own ``signoff run``, SIGNOFF PASS
+       lpm, with these constraints, shift-mode hold
        +10.9 / +8.5 / +5.4 ps at SS / TT / FF; 11,342 of 11,342 scan inputs
        timed, worst chain hop +8.5 ps at FF, run 75)
    * - R21

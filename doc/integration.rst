@@ -67,14 +67,14 @@ listed in the IR report of ``make reports``, which reads it from the sign-off
 IR run. The current of the SRAMs enters next to the macros, which stand along
 the north edge, so the north pins carry more than the south ones. The SRAMs
 are counted at the fixed 4 mW each of the specification's limits, so every
-current and drop figure is an estimate. On the signed-off block (run 38) each
+current and drop figure is an estimate. On the signed-off block of release 1.0 (run 38) each
 net draws 102.5 mA, of which the north pins give 78.0 mA (VDD) and 77.7 mA
 (VSS) and the south pins 24.5 mA and 24.9 mA. The largest current of a single
 pin is 1.49 mA (VDD, north, at x = 11.392 um).
 
 The grid was sized for about 2.0% of drop with this feed (block
 specification, section 8.5). With every pin held at the supply, sign-off IR of
-the signed-off block gives a worst static drop of 2.22% (14.0 mV, VDD) and
+that block gives a worst static drop of 2.22% (14.0 mV, VDD) and
 2.21% (13.9 mV, VSS) at SS, against the specification's 2.5% (run 38). The
 block of release 1.1 (run 49, not signed off) draws 102.2 mA per net, of
 which the north pins give 77.8 mA (VDD) and 77.5 mA (VSS), and drops 2.21%

@@ -896,8 +896,8 @@ clock tree and routing are built. Nothing is added to reach the size.
 The routed block of run 22 had 43,514 placed cells, of them 2,021 clock
 buffers and 2,710 hold buffers. The block rebuilt with the clock enables of
 section 7.1 had 42,857 after global route with a 15 ps hold margin there (run
-30), of them 1,395 clock buffers and 2,748 hold buffers. The signed-off block
-(runs 35 to 37) has 48,760, of them 1,395 clock buffers and 8,222 hold
+30), of them 1,395 clock buffers and 2,748 hold buffers. The signed-off block of
+release 1.0 (runs 35 to 37) has 48,760, of them 1,395 clock buffers and 8,222 hold
 buffers, since a hold margin of 20 ps at global route put a buffer on most
 scan paths: 5,894 of the hold buffers reach a scan input (SI), counted by
 ``make hold-buffers``. With the chains in clock tree order (section 7.2) and

@@ -50,7 +50,10 @@ clean clones of release 1.1 (0b1dfa5) with run 54's build folder. Runs 58
 to 70 are the work of release 1.2 (record release12.rst). Runs 71 to 77
 time the shift mode's chain hops (record shift_timing.rst): run 73 is
 ``make signoff`` from an empty build folder on a clean clone of c0c9ef2,
-moved to 23f145a before sign-off, the hold figure of run 75 is the worst
+moved to 23f145a before sign-off, which fails, so the design is not signed
+off: ``make idle-power``, the ECO trial's sign-off (SIGNOFF FAIL lpm_eco)
+and ``make eco-timing`` failed, while the block's own sign-off gave
+SIGNOFF PASS lpm and the other scripts passed; the hold figure of run 75 is the worst
 chain hop at FF, run 76 is the ECO trial on run 73's block (DRC column: its
 routing markers), and run 77 is sign-off of run 73's block with the
 records of commit 7aa8387.
@@ -130,10 +133,10 @@ Run  Stage                                       WNS (ps)  TNS (ps)  Hold (ps)  
 70   ECO stage on run 68's route, port skew      +11.7     0         +5.4                 0                                 release12.rst
 71   shift constraints on the scan database                                                                                 shift_timing.rst
 72   make ci on a clean clone of c0c9ef2                                                                                    shift_timing.rst
-73   make signoff --record, c0c9ef2, passes      +11.7     0         +5.4       0         0    7,854.1     -- / 42,773      shift_timing.rst
+73   make signoff --record, c0c9ef2, fails       +11.7     0         +5.4       0         0    7,854.1     -- / 42,773      shift_timing.rst
 74   bad inputs of views and reports, run 73                                                                                shift_timing.rst
 75   report of chain hops on run 73's block                          +8.5                                                   shift_timing.rst
 76   ECO trial of run 73, eco-timing mended      -35.1               +5.2                 5                                 shift_timing.rst
-77   sign-off of run 73's block at 7aa8387       +11.7     0         +5.4                 0    7,854.1     -- / 42,773      shift_timing.rst
+77   lpm sign-off of run 73's block, 7aa8387     +11.7     0         +5.4                 0    7,854.1     -- / 42,773      shift_timing.rst
 ===  ==========================================  ========  ========  =========  ========  ===  ==========  ===============  ======================
 

@@ -9,7 +9,7 @@ Release 1.2: Spare Cells, the Clock Tree
 Release 1.2 adds 442 spare cells in 23 groups (specification, section 11)
 and gives ECC_LOCATION a clock gate of its own (specification, section 7.1)
 on the RTL and constraints of release 1.1. This record covers runs 58 to
-70. No block of release 1.2 has been routed to the end, so nothing in it
+70. No run of `make signoff` on release 1.2 has passed, so nothing in it
 is signed off.
 
 1. Spares on the First Placed Database (Run 58)

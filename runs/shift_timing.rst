@@ -90,6 +90,11 @@ standard cells at SS against 15.110 mW; idle is 14.2% at SS and 10.5% at
 FF. The layout audit gives 3,080 of 11,342 SE pins beside a supply via
 stack and 245 clock-spacing cases.
 
+`make signoff` therefore failed in run 73, on `make idle-power` here and
+on the ECO trial's sign-off and `make eco-timing` (section 6), and the
+design is not signed off. SIGNOFF PASS lpm above is the block's own
+`signoff run`, one part of it.
+
 4. Bad Inputs on the Routed Block (Run 74)
 ==========================================
 

@@ -11,28 +11,41 @@ reduced to M1-M7.
 
 ![Routed lpm block, run 73](doc/lpm_route_run73.png)
 
-The picture is the signed-off block of run 73, drawn by the flow's image
-script (flow/image.py) from its final DEF: the eight SRAMs
+The picture is the block of run 73 (not signed off, see Status), drawn by
+the flow's image script (flow/image.py) from its final DEF: the eight SRAMs
 along the north edge in mirrored pairs around four 20 um pin channels, the
 M7 supply straps every 2.7 um running to the north and south edges, and the
 standard cells below.
 
 ## Status
 
-The signed-off block is that of run 73: `make signoff
-SIGNOFF_ARGS=--record` on a clean clone of commit c0c9ef2 from an empty
-build folder. After the flow the clone was moved to 23f145a, which adds
-that block's hand-off views and base-layer fingerprint and removes the
-pending rows of the port skew, so that sign-off compared them. Its
-sign-off gave `SIGNOFF PASS lpm: 29 passed; not applicable: frozen,
-antenna, levels, faults, record`, with setup +11.7 ps at SS and hold
-+10.9 / +8.5 / +5.4 ps at SS / TT / FF in func mode. The ECO stage's SLVT
-swaps of the two clock buffers above the late port register
-u_probe_l4.e_aux_fields[12] bring the port skew within 50 ps. Its figures
-are in runs/signoff.csv, and the record is runs/shift_timing.rst.
-`signoff run signoff/lpm.toml` on the same block with the tree of commit
-7aa8387, which holds those figures, gave `SIGNOFF PASS lpm: 30 passed`,
-the record check included (run 77).
+The design is not signed off: `make signoff` fails. The design is signed
+off when one `make signoff` run from a clean checkout, ECOs included, gives
+SIGNOFF PASS at every level and every project script passes. The last
+design signed off so is release 1.1 (tag v1.1, commit 0b1dfa5), on the
+block of run 54.
+
+Run 73 is `make signoff SIGNOFF_ARGS=--record` on a clean clone of commit
+c0c9ef2 from an empty build folder; after the flow the clone was moved to
+23f145a, which adds that block's hand-off views and base-layer fingerprint,
+so that sign-off compared them. On that run:
+
+- Failed: `make idle-power` (standard-cell workload power 15.150 mW at SS
+  against 15.110 mW), the ECO trial's sign-off (`SIGNOFF FAIL lpm_eco: 24
+  passed`) and `make eco-timing` (setup -35.1 ps on the ECO's block).
+  signoff/pending lists each miss with its figure.
+- Passed: the block's own `signoff run signoff/lpm.toml`, `SIGNOFF PASS
+  lpm: 29 passed; not applicable: frozen, antenna, levels, faults,
+  record`, and again with the record check at commit 7aa8387, `SIGNOFF
+  PASS lpm: 30 passed` (run 77); and every other project script of `make
+  signoff` (views check, floorplan check, four-state reset, scan shift,
+  reports, hold cells, spares, layout audit, fingerprint check).
+
+On run 73's block, func mode has setup +11.7 ps at SS and hold +10.9 /
++8.5 / +5.4 ps at SS / TT / FF. The ECO stage's SLVT swaps of the two
+clock buffers above the late port register u_probe_l4.e_aux_fields[12]
+bring the port skew within 50 ps. Its figures are in runs/signoff.csv, and
+the record is runs/shift_timing.rst.
 
 Shift mode holds scan_en high at the SE pins of the scan flops and not at
 the port, because OpenSTA turns a clock gate whose test enable is held
@@ -74,10 +87,6 @@ file (specification, section 11), every row site within 19.71 um of each
 type, checked by `make spares`. Hold repair uses the HB delay cells, which
 halved the hold cells (run 65), and the clock tree moves far drivers to
 their registers and gives its delay buffers a smaller master (run 66).
-In run 73, `make idle-power` failed on the workload power above, and every
-other script of `make signoff` up to the ECO steps passed (floorplan check,
-four-state reset, scan shift of 16 chains, reports, hold cells, spares,
-layout audit, fingerprint check).
 
 The metal-only ECO trial is not passed. On run 73's block, the ECO steps
 of `make signoff` wired 26 gates onto spares and routed 77 nets again
@@ -90,13 +99,11 @@ corner spacing markers on M3 and one M3.S.6 marker lie between ECO nets and
 kept nets, 16 registers are undecided in equivalence, and the frozen
 check's exceptions name the tie nets of an earlier change. Open for
 release 1.2: the workload power above, the ECO trial, a picture of a spare
-group, the release run and the tag. `make signoff` therefore fails on
-`make idle-power`, the ECO's sign-off and `make eco-timing`, while the
-block's own sign-off passes. The records are in runs/release12.rst (runs
+group, the release run and the tag. The records are in runs/release12.rst (runs
 58 to 70) and runs/shift_timing.rst (runs 71 to 77), and signoff/pending
 lists the misses.
 
-Release 1.1 was signed off on the block of run 54. `make signoff SIGNOFF_ARGS=--record`
+Release 1.1, the last design signed off, was signed off on the block of run 54. `make signoff SIGNOFF_ARGS=--record`
 from an empty build folder on a clean clone gave `SIGNOFF PASS lpm: 28
 passed`, and every project script passed (run 54). The clone began at
 commit ee2a5e9 and was moved to 40d1607 during global route, which changes
@@ -166,8 +173,8 @@ The table gives each target against release 1.0 (run 38 on commit c42b02c,
 the stages of release 1.0, dcad37d; clock report of run 37 and its clock
 power from run 43) and the signed-off block of release 1.1 (run 54, `make
 signoff` from an empty build folder on a clean clone, and `make
-clock-report` on its block), and the signed-off block of run 73 (`make
-signoff SIGNOFF_ARGS=--record` on a clean clone of c0c9ef2, whose flow
+clock-report` on its block), and the block of run 73, which is not signed
+off (`make signoff SIGNOFF_ARGS=--record` on a clean clone of c0c9ef2, whose flow
 repeats run 68's block of the release 1.2 work up to detailed route; the
 rows marked not measured or not read were not made on either). Figures
 that include the SRAMs rest on the
@@ -177,7 +184,8 @@ kit's typical-only SRAM view and are estimates.
 |---|---|---|---|---|
 | Lookup rate | at least 1000 Mlookups/s | 1000 | 1000 | 1000 |
 | Latency | at most 23 cycles | 22 | 22 | 22 |
-| Sign-off | SIGNOFF PASS | PASS (28 passed) | PASS (28 passed) | PASS (29 passed) |
+| Sign-off: `make signoff` | SIGNOFF PASS at every level, every script passes | pass, signed off (SIGNOFF PASS lpm, 28 passed) | pass, signed off (SIGNOFF PASS lpm, 28 passed) | fails, not signed off: `make idle-power`, SIGNOFF FAIL lpm_eco (24 passed), `make eco-timing` |
+| Block's sign-off: `signoff run signoff/lpm.toml` | SIGNOFF PASS | PASS (28 passed) | PASS (28 passed) | PASS (29 passed; 30 with the record check, run 77) |
 | core_clk setup, SS | 0 or better | +10.3 ps | +20.9 ps | +11.7 ps |
 | Hold, SS / TT / FF | 0 or better | +5.3 / +3.3 / +1.6 ps | +22.8 / +15.2 / +5.3 ps | +10.9 / +8.5 / +5.4 ps |
 | Port skew | at most 50 ps | 28.8 ps (SS) | 18.6 ps (SS) | 39.6 ps (SS) |
