@@ -214,7 +214,7 @@ signoff: $(OUT_DIR)/8_final.gds
 	$(MAKE) layout-audit || status=1; \
 	$(MAKE) fingerprint-check || status=1; \
 	$(MAKE) eco-changes eco-route || status=1; \
-	signoff run signoff/lpm_eco.toml -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/lpm_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) eco-timing || status=1; \
 	exit $$status
 

@@ -56,6 +56,7 @@ eco-route: eco-apply
 	$(call eco_step,route,$(ECO_ENV) $(OPENROAD) eco/eco_route.tcl)
 	$(call eco_step,splice,$(ECO_ENV) tclsh eco/eco_splice.tcl)
 	$(call eco_step,final,$(ECO_ENV) $(OPENROAD) eco/eco_final.tcl)
+	$(call eco_step,frozen-except,$(ECO_ENV) tclsh eco/frozen_except.tcl)
 	$(call eco_step,gds,klayout -zz -r flow/gds.py -rd def_file=$(ECO_DIR)/9_eco.def \
 	    -rd gds=$(ECO_DIR)/9_eco.gds -rd tech=$(TECH_DIR) -rd platform=$(PLATFORM))
 	@sed -n '/^nets_rerouted/,$$p' $(ECO_DIR)/eco_route.txt

@@ -15,6 +15,10 @@ set eco(hold_buffers)  10
 set eco(swap_setup_keep) 40
 set eco(swap_rounds)     6
 set eco(setup_rounds)    3
+# leakage swaps: the setup slack at SS that a cell needs in each round, and
+# the setup slack that every path through a swapped cell keeps
+set eco(leakage_thresholds)   {150}
+set eco(leakage_setup_margin) 50
 
 read_libraries {SS TT FF}
 load_stage 7_route
@@ -328,6 +332,130 @@ set hold_swaps [hold_swaps $eco(hold_margin) $eco(swap_setup_keep) $eco(swap_rou
 puts "eco: $hold_swaps threshold swaps for hold"
 
 # ------------------------------------------------------------------
+# Leakage by threshold swaps
+# ------------------------------------------------------------------
+
+# At SS an LVT cell leaks about seven times as much as its RVT flavour
+# (SDFHx1: 22.2 nW against 3.3 nW, the mean of its two states), and the
+# LVT registers give most of the block's standard-cell leakage. A cell
+# whose setup slack at SS lies well above what the slower flavour costs
+# goes from LVT to RVT, which keeps the wires. Each round swaps every
+# candidate with slack above the round's threshold, reads the parasitics
+# again, and takes back the round's swaps that lie on a path under the
+# setup or hold margin or that drive a pin over its slew or capacitance
+# limit, until none is left; a cell taken back is not tried again. Clock
+# gates, latches, the SRAMs, the spares (which an ECO may take by their
+# masters), the port registers (whose clock pins the port budgets count
+# from) and every cell that drives a clock pin keep their flavour.
+proc leakage_candidates {threshold_ps skip_names} {
+    upvar $skip_names skip
+    set found {}
+    foreach inst [get_cells *] {
+        set master [get_property $inst ref_name]
+        if {![regexp {^(.*_ASAP7_75t)_L$} $master -> base]} continue
+        if {[regexp {^(ICG|DHL|DLL|TAPCELL|FILL|DECAP|TIE)} $master]} continue
+        set name [get_full_name $inst]
+        if {[dict exists $skip $name]} continue
+        set keep 1
+        set worst 1e9
+        foreach pin [get_pins -of_objects $inst] {
+            if {[sta::is_clock $pin]} {
+                if {[get_property $pin direction] eq "output"} { set keep 0; break }
+                continue
+            }
+            set slack [get_property $pin slack_max]
+            if {$slack eq "" || $slack > 1e9} continue
+            if {$slack < $worst} { set worst $slack }
+        }
+        if {!$keep || $worst < $threshold_ps} continue
+        lappend found $inst ${base}_R
+    }
+    return $found
+}
+
+# the instances on paths under the margin, setup at SS or hold at any corner
+proc leakage_path_cells {setup_ps hold_ps} {
+    set names [dict create]
+    set groups [list max SS $setup_ps min SS $hold_ps min TT $hold_ps min FF $hold_ps]
+    foreach {side corner margin} $groups {
+        set path_ends [find_timing_paths -path_delay $side -corner $corner -group_path_count 100000 \
+                           -endpoint_path_count 1 -slack_max $margin]
+        foreach path_end $path_ends {
+            foreach point [get_property $path_end points] {
+                dict set names [get_full_name [get_cells -of_objects [get_property $point pin]]] 1
+            }
+        }
+    }
+    return $names
+}
+
+# the instances that drive a pin over its slew or capacitance limit
+proc leakage_drv_cells {file} {
+    set names [dict create]
+    foreach name [drv_miss_pins $file] {
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} continue
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq ""} continue
+        foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+            dict set names [get_full_name [get_cells -of_objects $driver]] 1
+        }
+    }
+    return $names
+}
+
+proc leakage_swaps {thresholds setup_ps hold_ps file} {
+    global report_dir
+    set channel [open $file w]
+    set skip [dict create]
+    foreach inst [port_registers] { dict set skip [get_full_name [get_cells [$inst getName]]] 1 }
+    foreach inst [get_cells spare_*] { dict set skip [get_full_name $inst] 1 }
+    set kept 0
+    set round 0
+    foreach threshold $thresholds {
+        incr round
+        set swapped [dict create]
+        foreach {inst slower} [leakage_candidates $threshold skip] {
+            dict set swapped [get_full_name $inst] [list $inst [get_property $inst ref_name]]
+            replace_cell $inst $slower
+        }
+        set tried [dict size $swapped]
+        read_extracted
+        set back 0
+        set clean 0
+        for {set pass 1} {$pass <= 20} {incr pass} {
+            set bad [leakage_path_cells $setup_ps $hold_ps]
+            set bad [dict merge $bad [leakage_drv_cells $report_dir/7_2_eco_leakage_drv.txt]]
+            set undo {}
+            dict for {name entry} $swapped {
+                if {[dict exists $bad $name]} { lappend undo $name {*}$entry }
+            }
+            if {![llength $undo]} { set clean 1; break }
+            foreach {name inst master} $undo {
+                replace_cell $inst $master
+                dict unset swapped $name
+                dict set skip $name 1
+                incr back
+            }
+            read_extracted
+        }
+        if {!$clean} { fail "leakage swaps of round $round still break a margin after 20 passes" }
+        dict for {name master} $swapped { dict set skip $name 1 }
+        incr kept [dict size $swapped]
+        puts $channel [format "round %d: threshold %5.1f ps, %5d swapped, %5d taken back, %5d kept" \
+            $round $threshold $tried $back [dict size $swapped]]
+    }
+    close $channel
+    return $kept
+}
+
+report_power -corner SS > $report_dir/7_2_eco_power_before.txt
+set leakage_swaps [leakage_swaps $eco(leakage_thresholds) $eco(leakage_setup_margin) $eco(hold_margin) \
+    $report_dir/7_2_eco_leakage_swaps.txt]
+report_power -corner SS > $report_dir/7_2_eco_power_after.txt
+puts "eco: $leakage_swaps threshold swaps for leakage"
+
+# ------------------------------------------------------------------
 # Added cells, where the swaps were not enough
 # ------------------------------------------------------------------
 
@@ -446,6 +574,7 @@ set channel [open $report_dir/7_2_eco_summary.txt w]
 puts $channel [format "port_buffers     %8d" $port_buffers]
 puts $channel [format "skew_buffers     %8d" $skew_buffers]
 puts $channel [format "hold_swaps       %8d" $hold_swaps]
+puts $channel [format "leakage_swaps    %8d" $leakage_swaps]
 puts $channel [format "drv_swaps        %8d" $drv_swaps]
 puts $channel [format "drv_misses       %8d" $drv_misses]
 puts $channel [format "hold_worst_ps    %8.1f" $hold_worst]
