@@ -859,6 +859,17 @@ meet gets added cells, and any added cell routes the whole block again. On
 run 36's routed block, 15 swaps met every miss (run 37), and on that of run
 49, 5 swaps did.
 
+Last, the same stage swaps for leakage. At SS an LVT cell leaks about seven
+times as much as its RVT flavour (SDFHx1: 22.2 nW against 3.3 nW), so every
+LVT cell whose setup slack at SS is at least 150 ps goes to RVT, and the
+swaps on any path then under 50 ps of setup or 5 ps of hold, or on a pin
+over its slew or capacitance limit, are taken back. Clock cells, clock
+gates, port registers and spares keep their flavour. On run 73's routed
+block, 10,733 cells were swapped and 110 taken back; standard-cell leakage
+at SS fell from 526 uW to 313 uW (OpenROAD's power report with the SS
+libraries), with setup at SS (+11.7 ps) and hold at FF (+5.4 ps) unchanged
+(run 78).
+
 A marker that detailed routing leaves is cleared before the ECO. Every signal
 net of the cells within 1 um of the marker is routed again on the routed
 block, with the net of any pin that the router then finds without access,
