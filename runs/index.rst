@@ -56,7 +56,13 @@ and ``make eco-timing`` failed, while the block's own sign-off gave
 SIGNOFF PASS lpm and the other scripts passed; the hold figure of run 75 is the worst
 chain hop at FF, run 76 is the ECO trial on run 73's block (DRC column: its
 routing markers), and run 77 is sign-off of run 73's block with the
-records of commit 7aa8387.
+records of commit 7aa8387. Runs 78 to 81 add leakage swaps to the ECO
+stage (record leakage.rst): run 78 is the ECO stage of 877106c on run 73's
+routed database in a scratch folder, with the frozen check on run 76's ECO
+and its generated exceptions; run 79 redid the stages from the ECO stage on
+on a clean clone of 877106c with run 73's build folder and made the views
+and idle power; runs 80 and 81 are ``make signoff`` on that clone at
+664912e and afbb95e.
 
 ===  ==========================================  ========  ========  =========  ========  ===  ==========  ===============  ======================
 Run  Stage                                       WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  Area (um2)  Cells            Record
@@ -138,5 +144,9 @@ Run  Stage                                       WNS (ps)  TNS (ps)  Hold (ps)  
 75   report of chain hops on run 73's block                          +8.5                                                   shift_timing.rst
 76   ECO trial of run 73, eco-timing mended      -35.1               +5.2                 5                                 shift_timing.rst
 77   lpm sign-off of run 73's block, 7aa8387     +11.7     0         +5.4                 0    7,854.1     -- / 42,773      shift_timing.rst
+78   ECO stage with leakage swaps, scratch       +11.7               +5.4                                                   leakage.rst
+79   stages from the ECO on, 877106c             +11.7               +5.4                      7,854.1     -- / 42,773      leakage.rst
+80   make signoff --record, 664912e, fails       +11.7     0         +5.4                 0    7,854.1     -- / 42,773      leakage.rst
+81   make signoff --record, afbb95e, ECO fails   +11.7     0         +5.4                 0    7,854.1     -- / 42,773      leakage.rst
 ===  ==========================================  ========  ========  =========  ========  ===  ==========  ===============  ======================
 

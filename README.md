@@ -11,11 +11,12 @@ reduced to M1-M7.
 
 ![Routed lpm block, run 73](doc/lpm_route_run73.png)
 
-The picture is the block of run 73 (not signed off, see Status), drawn by
-the flow's image script (flow/image.py) from its final DEF: the eight SRAMs
+The picture is the block of run 73, drawn by the flow's image script (flow/image.py) from its final DEF: the eight SRAMs
 along the north edge in mirrored pairs around four 20 um pin channels, the
 M7 supply straps every 2.7 um running to the north and south edges, and the
-standard cells below.
+standard cells below. The block of run 81 (not signed off, see Status)
+keeps every cell, place and wire of it and differs only in the threshold
+flavours of 10,737 cells (`make fingerprint-check` against run 73's fingerprint, run 80).
 
 ## Status
 
@@ -25,27 +26,34 @@ SIGNOFF PASS at every level and every project script passes. The last
 design signed off so is release 1.1 (tag v1.1, commit 0b1dfa5), on the
 block of run 54.
 
-Run 73 is `make signoff SIGNOFF_ARGS=--record` on a clean clone of commit
-c0c9ef2 from an empty build folder; after the flow the clone was moved to
-23f145a, which adds that block's hand-off views and base-layer fingerprint,
-so that sign-off compared them. On that run:
+Run 81 is `make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=12` on a
+clean clone of commit afbb95e. The build folder was that of run 73 (`make
+signoff` from an empty build folder on a clean clone of c0c9ef2), from
+which the ECO stage and the stages after it were redone for the leakage
+swaps of commit 877106c (run 79); the stages before read the same inputs.
+On that run:
 
-- Failed: `make idle-power` (standard-cell workload power 15.150 mW at SS
-  against 15.110 mW), the ECO trial's sign-off (`SIGNOFF FAIL lpm_eco: 24
-  passed`) and `make eco-timing` (setup -35.1 ps on the ECO's block).
-  signoff/pending lists each miss with its figure.
+- Failed: the ECO trial's sign-off, `SIGNOFF FAIL lpm_eco: 25 passed;
+  failed: record; open: equiv, routing, drc, slack`, and `make
+  eco-timing` (setup -35.2 ps at func SS on the ECO's block). The record
+  check failed only on the pending row lpm_eco:record, which the commit
+  of the run's runs/signoff.csv removes. signoff/pending lists each other
+  miss with its figure.
 - Passed: the block's own `signoff run signoff/lpm.toml`, `SIGNOFF PASS
   lpm: 29 passed; not applicable: frozen, antenna, levels, faults,
-  record`, and again with the record check at commit 7aa8387, `SIGNOFF
-  PASS lpm: 30 passed` (run 77); and every other project script of `make
-  signoff` (views check, floorplan check, four-state reset, scan shift,
-  reports, hold cells, spares, layout audit, fingerprint check).
+  record` (also in run 80); and every project script of `make signoff`
+  before the ECO trial (views check, floorplan check, four-state reset,
+  scan shift, idle power, reports, hold cells, spares, layout audit,
+  fingerprint check).
 
-On run 73's block, func mode has setup +11.7 ps at SS and hold +10.9 /
+On run 81's block, func mode has setup +11.7 ps at SS and hold +10.9 /
 +8.5 / +5.4 ps at SS / TT / FF. The ECO stage's SLVT swaps of the two
 clock buffers above the late port register u_probe_l4.e_aux_fields[12]
-bring the port skew within 50 ps. Its figures are in runs/signoff.csv, and
-the record is runs/shift_timing.rst.
+bring the port skew within 50 ps (39.5 ps at SS), and its leakage swaps
+take 10,733 cells with at least 150 ps of setup slack at SS from LVT to
+RVT. Its figures are in runs/signoff.csv, and the records are
+runs/shift_timing.rst (runs 71 to 77) and runs/leakage.rst (runs 78 to
+81).
 
 Shift mode holds scan_en high at the SE pins of the scan flops and not at
 the port, because OpenSTA turns a clock gate whose test enable is held
@@ -54,7 +62,8 @@ and the hand-off constraints views/lpm_shift.sdc therefore time every
 chain hop, gated flops included. `make reports` fails when a scan input
 is not a timed endpoint in shift mode, and the views check fails when
 lpm_shift.sdc holds the port. Shift-mode figures of run 73's block, from
-sign-off and from the timing part of `make reports` (run 75):
+sign-off and from the timing part of `make reports` (run 75); sign-off in
+run 81 gave the same hold and setup +5,472.0 / +5,577.8 / +5,636.9 ps:
 
 | Shift mode | SS | TT | FF |
 |---|---|---|---|
@@ -69,18 +78,18 @@ on different gated clock nets (u_hash_l2.h_payload[2] to
 u_stash_l3.g_entry[12].entry_data[0]).
 
 Release 1.2 (spare cells, metal-only ECO trial) is not complete, and v1.2
-is not tagged. The goals of release 1.2 on run 73's block:
+is not tagged. The goals of release 1.2 on run 73's block and on run 81's:
 
-| Goal | Limit | Run 73 |
+| Goal | Limit | Run 73 | Run 81 |
 |---|---|---|
-| Placed cells other than spares | at most 43,500 | 42,331 |
-| Their standard-cell area | at most 7,850 um2 | 7,806.5 um2 |
-| Standard-cell area with spares | at most 7,930 um2 | 7,854.1 um2 |
-| Hold cells (`make hold-buffers`) | at most 2,500 | 1,731 |
-| Standard-cell workload power at SS (`make idle-power`) | at most 15.11 mW | 15.150 mW (missed) |
-| Idle over workload power, SS / FF | at most 15% | 14.2% / 10.5% |
-| Spares' power at SS, workload / idle | at most 50 uW | 28.4 / 3.9 uW |
-| Port skew at SS | at most 50 ps | 39.6 ps |
+| Placed cells other than spares | at most 43,500 | 42,331 | 42,331 |
+| Their standard-cell area | at most 7,850 um2 | 7,806.5 um2 | 7,806.5 um2 |
+| Standard-cell area with spares | at most 7,930 um2 | 7,854.1 um2 | 7,854.1 um2 |
+| Hold cells (`make hold-buffers`) | at most 2,500 | 1,731 | 1,731 |
+| Standard-cell workload power at SS (`make idle-power`) | at most 15.11 mW | 15.150 mW (missed) | 14.646 mW |
+| Idle over workload power, SS / FF | at most 15% | 14.2% / 10.5% | 13.1% / 10.5% |
+| Spares' power at SS, workload / idle | at most 50 uW | 28.4 / 3.9 uW | 28.4 / 3.9 uW |
+| Port skew at SS | at most 50 ps | 39.6 ps | 39.5 ps |
 
 The block has 442 spare cells in 23 groups and a group beside the register
 file (specification, section 11), every row site within 19.71 um of each
@@ -88,20 +97,20 @@ type, checked by `make spares`. Hold repair uses the HB delay cells, which
 halved the hold cells (run 65), and the clock tree moves far drivers to
 their registers and gives its delay buffers a smaller master (run 66).
 
-The metal-only ECO trial is not passed. On run 73's block, the ECO steps
+The metal-only ECO trial is not passed. On run 81's block, the ECO steps
 of `make signoff` wired 26 gates onto spares and routed 77 nets again
-(1,864 um of wire added, 43,478 nets kept identical). Its sign-off gave
-`SIGNOFF FAIL lpm_eco: 24 passed; failed: drc, record; open: equiv,
-frozen, routing, slack`. Setup is -35.1 ps at func SS on 16 endpoints that
-the ECO loads, against +11.7 ps on the start block, while hold and shift
-mode stay within 0.6 ps of the start (`make eco-timing`, run 76). Five
-corner spacing markers on M3 and one M3.S.6 marker lie between ECO nets and
-kept nets, 16 registers are undecided in equivalence, and the frozen
-check's exceptions name the tie nets of an earlier change. Open for
-release 1.2: the workload power above, the ECO trial, a picture of a spare
-group, the release run and the tag. The records are in runs/release12.rst (runs
-58 to 70) and runs/shift_timing.rst (runs 71 to 77), and signoff/pending
-lists the misses.
+(1,864 um of wire added, the same as on run 73's block). Its sign-off gave
+`SIGNOFF FAIL lpm_eco: 25 passed; failed: record; open: equiv, routing,
+drc, slack`. Setup is -35.2 ps at func SS on 16 endpoints that the ECO
+loads, against +11.7 ps on the start block, while hold and shift mode stay
+within 0.6 ps of the start (`make eco-timing`). Five corner spacing
+markers on M3 and one M3.S.6 marker lie between ECO nets and kept nets,
+and 16 registers are undecided in equivalence. The frozen check passes
+(17 of 17): its exceptions are now written from the ECO's own net list.
+Open for release 1.2: the ECO trial, a picture of a spare group, the
+release run and the tag. The records are in runs/release12.rst (runs 58
+to 70), runs/shift_timing.rst (runs 71 to 77) and runs/leakage.rst (runs
+78 to 81), and signoff/pending lists the misses.
 
 Release 1.1, the last design signed off, was signed off on the block of run 54. `make signoff SIGNOFF_ARGS=--record`
 from an empty build folder on a clean clone gave `SIGNOFF PASS lpm: 28
@@ -173,34 +182,35 @@ The table gives each target against release 1.0 (run 38 on commit c42b02c,
 the stages of release 1.0, dcad37d; clock report of run 37 and its clock
 power from run 43) and the signed-off block of release 1.1 (run 54, `make
 signoff` from an empty build folder on a clean clone, and `make
-clock-report` on its block), and the block of run 73, which is not signed
-off (`make signoff SIGNOFF_ARGS=--record` on a clean clone of c0c9ef2, whose flow
-repeats run 68's block of the release 1.2 work up to detailed route; the
-rows marked not measured or not read were not made on either). Figures
+clock-report` on its block), and the block of run 81, which is not signed
+off (`make signoff SIGNOFF_ARGS=--record` on a clean clone of afbb95e with
+the build folder of run 73, from c0c9ef2, whose stages from the ECO stage
+on were redone in run 79; the rows marked not measured or not read were
+not made on it). Figures
 that include the SRAMs rest on the
 kit's typical-only SRAM view and are estimates.
 
-| Target | Specification | Release 1.0 (run 38) | Release 1.1 (run 54) | Run 73 (c0c9ef2) |
+| Target | Specification | Release 1.0 (run 38) | Release 1.1 (run 54) | Run 81 (afbb95e) |
 |---|---|---|---|---|
 | Lookup rate | at least 1000 Mlookups/s | 1000 | 1000 | 1000 |
 | Latency | at most 23 cycles | 22 | 22 | 22 |
-| Sign-off: `make signoff` | SIGNOFF PASS at every level, every script passes | pass, signed off (SIGNOFF PASS lpm, 28 passed) | pass, signed off (SIGNOFF PASS lpm, 28 passed) | fails, not signed off: `make idle-power`, SIGNOFF FAIL lpm_eco (24 passed), `make eco-timing` |
-| Block's sign-off: `signoff run signoff/lpm.toml` | SIGNOFF PASS | PASS (28 passed) | PASS (28 passed) | PASS (29 passed; 30 with the record check, run 77) |
+| Sign-off: `make signoff` | SIGNOFF PASS at every level, every script passes | pass, signed off (SIGNOFF PASS lpm, 28 passed) | pass, signed off (SIGNOFF PASS lpm, 28 passed) | fails, not signed off: SIGNOFF FAIL lpm_eco (25 passed), `make eco-timing` |
+| Block's sign-off: `signoff run signoff/lpm.toml` | SIGNOFF PASS | PASS (28 passed) | PASS (28 passed) | PASS (29 passed) |
 | core_clk setup, SS | 0 or better | +10.3 ps | +20.9 ps | +11.7 ps |
 | Hold, SS / TT / FF | 0 or better | +5.3 / +3.3 / +1.6 ps | +22.8 / +15.2 / +5.3 ps | +10.9 / +8.5 / +5.4 ps |
-| Port skew | at most 50 ps | 28.8 ps (SS) | 18.6 ps (SS) | 39.6 ps (SS) |
-| Clock pin slew, TT | at most 60 ps | 50.8 ps | 55.7 ps | 54.9 ps |
+| Port skew | at most 50 ps | 28.8 ps (SS) | 18.6 ps (SS) | 39.5 ps (SS) |
+| Clock pin slew, TT | at most 60 ps | 50.8 ps | 55.7 ps | 54.2 ps |
 | Register skew, core_clk, SS / TT / FF | 50 ps at SS (aim of release 1.1) | 79.2 / 55.6 / 44.7 ps | 52.0 / 46.3 / 42.8 ps | not measured |
-| Register latency, mean SS / FF | | 330.2 / 198.7 ps | 329.1 / 197.5 ps | 430.1 / 254.9 ps (sign-off's port skew mean) |
+| Register latency, mean SS / FF | | 330.2 / 198.7 ps | 329.1 / 197.5 ps | 429.9 / 254.8 ps (sign-off's port skew mean) |
 | Placed cells, taps and fill excluded | about 50,000; at most 43,500 for 1.1 | 48,760 | 42,654 | 42,331 other than spares |
 | Hold buffers | at most 2,500 for 1.1 | 8,222 (5,894 reaching SI) | 2,170 (49 reaching SI) | 1,731 (HB delay cells) |
 | Standard-cell area | at most 7,850 um2 for 1.1 | 8,222.7 um2 | 7,768.4 um2 | 7,806.5 um2 other than spares, 7,854.1 with them |
 | Clock power, SS (sign-off, workload) | | 3.84 mW | 3.77 mW | not read |
 | Clock power, SS / FF (clock report, default activity) | | 9.98 / 16.64 mW | 10.24 / 17.08 mW | not measured |
-| Power, workload at SS (estimate) | | 64.59 mW, 9.76 mW of it standard cells | 64.36 mW, 9.53 mW of it standard cells | 64.37 mW, 9.55 mW of it standard cells |
-| Standard-cell workload power, SS (`make idle-power`) | below release 1.0's for 1.1 | 15.446 mW | 15.055 mW | 15.150 mW, missed (limit 15.110 mW) |
-| Idle power | at most 15% of workload | 14.6% (SS), 11.2% (FF) | 14.7% (SS), 11.3% (FF) | 14.2% (SS), 10.5% (FF) |
-| Static IR drop, SS (estimate, SRAMs at 4 mW) | at most 2.5% | 2.22% (VDD), 2.21% (VSS) | 2.21% | 2.10% (VDD), 2.23% (VSS) |
+| Power, workload at SS (estimate) | | 64.59 mW, 9.76 mW of it standard cells | 64.36 mW, 9.53 mW of it standard cells | 63.98 mW, 9.16 mW of it standard cells |
+| Standard-cell workload power, SS (`make idle-power`) | below release 1.0's for 1.1 | 15.446 mW | 15.055 mW | 14.646 mW (limit 15.110 mW) |
+| Idle power | at most 15% of workload | 14.6% (SS), 11.2% (FF) | 14.7% (SS), 11.3% (FF) | 13.1% (SS), 10.5% (FF) |
+| Static IR drop, SS (estimate, SRAMs at 4 mW) | at most 2.5% | 2.22% (VDD), 2.21% (VSS) | 2.21% | 2.08% (VDD), 2.21% (VSS) |
 | Signal wire length | | 527,472 um | 520,087 um | 514,430 um |
 | DRC, LVS, equivalence | no violation | pass | pass | pass |
 | Outline | 1.4:1 at 53% | core 213.948 x 151.2 um, 53.0% | same | same |
@@ -272,10 +282,10 @@ it.
 ## Hand-off views
 
 `make views` builds each view from the routed block into `build/views` and
-checks it. The views under 1 MB (LEF, Liberty, SDC) of run 73's block
+checks it. The views under 1 MB (LEF, Liberty, SDC) of run 79's block
 are committed in views/ and named under `[[rebuilt]]`, so that sign-off
-compares them with each rebuild (6 of 6 in run 73). lpm_shift.sdc holds
-scan_en high at the SE pin of each of the 11,342 scan flops (919 KB). The GDS, SPEF and netlists are larger and are
+compares them with each rebuild (6 of 6 in runs 80 and 81). lpm_shift.sdc holds
+scan_en high at the SE pin of each of the 11,342 scan flops (914 KB). The GDS, SPEF and netlists are larger and are
 not committed. `make reports` writes the routed block's reports into
 `build/reports`.
 
