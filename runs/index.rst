@@ -62,7 +62,8 @@ routed database in a scratch folder, with the frozen check on run 76's ECO
 and its generated exceptions; run 79 redid the stages from the ECO stage on
 on a clean clone of 877106c with run 73's build folder and made the views
 and idle power; runs 80 and 81 are ``make signoff`` on that clone at
-664912e and afbb95e.
+664912e and afbb95e, and run 82 sign-off of the block with the records of
+d1d27e9.
 
 ===  ==========================================  ========  ========  =========  ========  ===  ==========  ===============  ======================
 Run  Stage                                       WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  Area (um2)  Cells            Record
@@ -148,5 +149,6 @@ Run  Stage                                       WNS (ps)  TNS (ps)  Hold (ps)  
 79   stages from the ECO on, 877106c             +11.7               +5.4                      7,854.1     -- / 42,773      leakage.rst
 80   make signoff --record, 664912e, fails       +11.7     0         +5.4                 0    7,854.1     -- / 42,773      leakage.rst
 81   make signoff --record, afbb95e, ECO fails   +11.7     0         +5.4                 0    7,854.1     -- / 42,773      leakage.rst
+82   lpm sign-off of run 81's block, d1d27e9     +11.7     0         +5.4                 0    7,854.1     -- / 42,773      leakage.rst
 ===  ==========================================  ========  ========  =========  ========  ===  ==========  ===============  ======================
 

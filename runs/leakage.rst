@@ -10,7 +10,7 @@ Run 73's block missed the release 1.2 goal on standard-cell workload power
 at SS (15.150 mW against 15.110 mW), and the frozen check of the ECO trial
 named the tie nets of an earlier change. Commit 877106c adds leakage swaps
 to the ECO stage and generates the ECO's frozen exceptions from its net
-list. This record covers runs 78 to 81.
+list. This record covers runs 78 to 82.
 
 1. Leakage Swaps on Run 73's Routed Block (Run 78)
 ==================================================
@@ -159,6 +159,12 @@ shift   FF      5,636.9      5,636.4    -0.5    5.4         5.2       -0.2
 
 and failed on the ECO's setup slack. `make signoff` therefore failed in
 run 81 on the ECO trial alone, and the design is not signed off.
+
+`signoff run signoff/lpm.toml -j 8` on the same build with the tree of
+commit d1d27e9, which holds run 81's runs/signoff.csv and pending rows,
+gave `SIGNOFF PASS lpm: 30 passed; not applicable: frozen, antenna,
+levels, faults`, the record check passing 23 of 23 figures (run 82).
+`.ci/run` on a clean clone of d1d27e9 passed in 508 s.
 
 5. Open
 =======

@@ -41,7 +41,8 @@ On that run:
   miss with its figure.
 - Passed: the block's own `signoff run signoff/lpm.toml`, `SIGNOFF PASS
   lpm: 29 passed; not applicable: frozen, antenna, levels, faults,
-  record` (also in run 80); and every project script of `make signoff`
+  record` (also in run 80, and `SIGNOFF PASS lpm: 30 passed` with the
+  record check at commit d1d27e9, run 82); and every project script of `make signoff`
   before the ECO trial (views check, floorplan check, four-state reset,
   scan shift, idle power, reports, hold cells, spares, layout audit,
   fingerprint check).
